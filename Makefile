@@ -153,6 +153,35 @@ early: $(BUILD)/3_2_global.odb
 clean:
 	rm -rf $(BUILD)
 
+# Whole sign-off: every stage to GDS, the hand-off views, the command, then
+# the project's own checks. An own check that fails must stand in
+# signoff/pending under its key, a row each, as the command's misses do.
+OWN_CHECKS = floorplan:flow-ci \
+	scan_flush:final-flush,scan-flush-selftest \
+	reset_x:reset-x,reset-x-selftest \
+	clock_tree:final-clock,clock-check-selftest \
+	slvt_share:final-check-slvt \
+	slice_check:final-check-slice
+
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) backend views
+	signoff run signoff/neuron_engine.toml -j $(NUM_CORES) --record
+	$(MAKE) own-checks
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		key=$${check%%:*}; targets=$${check#*:}; \
+		listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
+		echo "own check $$key: make $${targets//,/ }"; \
+		if $(MAKE) --no-print-directory $${targets//,/ } > $(BUILD)/own_$$key.log 2>&1; then \
+			if [ $$listed = 1 ]; then echo "own check $$key: PASS, but still listed in signoff/pending"; status=1; \
+			else echo "own check $$key: PASS"; fi; \
+		elif [ $$listed = 1 ]; then echo "own check $$key: OPEN, listed in signoff/pending ($(BUILD)/own_$$key.log)"; \
+		else echo "own check $$key: FAIL ($(BUILD)/own_$$key.log)"; status=1; fi; \
+	done; exit $$status
+
 FORCE:
 
 # Scan chains, the scan flush and the four-state reset test

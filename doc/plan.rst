@@ -198,3 +198,10 @@ Flops are mapped to DFFHQN and swapped for SDFH by script, and none has an async
 Signals route on M1 to M7.
 The grid has M1 and M2 rails and straps on M5, M6, M7, M8 and M9, with the supply pins on M9.
 The engine is one flat level, so the timing that the sign-off command reports is its flat timing, and no separate flat analysis is needed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b992cd8, and rtl/ has not changed since.
+The outline is fixed with it: core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), a 2:1 rectangle with the long side east-west, from 54% starting utilization.
+After the freeze, an RTL change needs a reason from a sign-off report, the review table or a failing test, and the commit that makes it gives that reason.

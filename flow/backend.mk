@@ -9,6 +9,9 @@ BACKEND       ?= build/backend
 BACKEND_INPUT ?= build/issue3/3_place_first.odb
 BACKEND_SITES ?= build/flow/slice_sites.tsv
 
+# Sign-off's corners
+SIGNOFF_CORNERS = slow fast typical
+
 BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -18,17 +21,19 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL))" \
 	SDC_FILE=$(abspath $(SDC)) \
+	'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	FLOW_OUT=$(CURDIR)/$(BACKEND)
 
-.PHONY: cts clock-check clock-check-selftest global-route detail-route finish gds backend
+.PHONY: cts clock-check clock-check-selftest global-route detail-route finish gds backend final-flush views \
+	final-clock final-check-slvt final-check-slice
 
 cts: $(BACKEND)/4_cts.odb
 clock-check: $(BACKEND)/4_cts_clock_slow.rpt $(BACKEND)/4_cts_clock_fast.rpt
 global-route: $(BACKEND)/5_1_grt.odb
 detail-route: $(BACKEND)/5_2_route.odb
-finish: $(BACKEND)/6_final.odb $(BACKEND)/6_final_clock_slow.rpt $(BACKEND)/6_final_clock_fast.rpt
+finish: $(BACKEND)/6_final.odb
 gds: $(BACKEND)/6_final.gds
-backend: finish gds
+backend: finish gds $(BACKEND)/6_final.png
 
 # Run one OpenROAD script of the back end: script, then make variables for it
 define backend_stage
@@ -82,8 +87,10 @@ $(BACKEND)/6_final.stamp: $(BACKEND)/5_2_route.odb flow/setup.tcl flow/finish.tc
 	$(stamp)
 $(BACKEND)/6_final.odb: $(BACKEND)/6_final.stamp
 	$(call backend_stage,finish.tcl)
-$(BACKEND)/6_final.def $(BACKEND)/6_final.v $(BACKEND)/6_final.spef $(BACKEND)/6_final.png: $(BACKEND)/6_final.odb
+$(BACKEND)/6_final.def $(BACKEND)/6_final.v $(BACKEND)/6_final.spef: $(BACKEND)/6_final.odb
 
+# Insertion, skew and port registers of the routed tree, extracted
+final-clock: $(foreach corner,$(SIGNOFF_CORNERS),$(BACKEND)/6_final_clock_$(corner).rpt)
 $(BACKEND)/6_final_clock_%.rpt: $(BACKEND)/6_final.odb $(BACKEND)/6_final.spef flow/setup.tcl flow/clock_check.tcl
 	$(call backend_stage,clock_check.tcl,CORNERS=$* CLOCK_CHECK_INPUT=$(CURDIR)/$< \
 		CLOCK_CHECK_SPEF=$(CURDIR)/$(BACKEND)/6_final.spef CLOCK_CHECK_REPORT=$(CURDIR)/$@)
@@ -98,3 +105,49 @@ $(BACKEND)/6_final.gds: $(BACKEND)/6_final.def
 		RESULTS_DIR=$(CURDIR)/$(BACKEND) OBJECTS_DIR=$(CURDIR)/$(BACKEND)/objects && \
 	echo "6_final.gds: run took $$(( $$(date +%s) - start )) s" >> $(BACKEND)/notes.txt
 	mv $(BACKEND)/6_1_merged.gds $@
+
+# Picture of the routed block, from the GDS
+$(BACKEND)/6_final.png: $(BACKEND)/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=$@
+
+# Flush every chain of the final netlist, hold buffers and clock tree included
+$(BACKEND)/6_final_flush.log: $(BACKEND)/6_final.v $(SCAN_BUILD)/chains.tsv tests/scan/run.sh tests/scan/flush_tb.sv \
+		tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
+	@rm -f $@
+	tests/scan/run.sh --netlist $(BACKEND)/6_final.v --chains $(SCAN_BUILD)/chains.tsv \
+		--threads $(SCAN_THREADS) --build $(BACKEND)/final_flush 2>&1 | tee $@.part
+	@mv $@.part $@
+final-flush: $(BACKEND)/6_final_flush.log
+
+# Hand-off views: GDS, abstract, netlist, the SDC of each mode, and timing
+# model and parasitics at each corner, one corner a session
+VIEWS = $(BACKEND)/views
+views: $(VIEWS)/neuron_engine.gds $(VIEWS)/neuron_engine.lef $(VIEWS)/neuron_engine.v \
+	$(VIEWS)/neuron_engine_func.sdc $(VIEWS)/neuron_engine_shift.sdc \
+	$(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/neuron_engine_$(corner).lib $(VIEWS)/neuron_engine_$(corner).spef)
+
+$(VIEWS)/neuron_engine_%.lib: $(BACKEND)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call backend_stage,views.tcl,CORNERS=$* VIEWS_DIR=$(CURDIR)/$(VIEWS))
+$(VIEWS)/neuron_engine_%.spef: $(VIEWS)/neuron_engine_%.lib
+	@test -f $@
+$(VIEWS)/neuron_engine.lef: $(VIEWS)/neuron_engine_slow.lib
+	@test -f $@
+
+$(VIEWS)/neuron_engine.gds: $(BACKEND)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/neuron_engine.v: $(BACKEND)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/neuron_engine_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SLVT share and bit-slice sites of the final database
+final-check-slvt: $(BACKEND)/6_final.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_check.tcl RUN_LOG_NAME_STEM=final_check_slvt \
+		FLOW_STAGE=final_check FINAL_CHECK=slvt
+final-check-slice: $(BACKEND)/6_final.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_check.tcl RUN_LOG_NAME_STEM=final_check_slice \
+		FLOW_STAGE=final_check FINAL_CHECK=slice

@@ -7,10 +7,11 @@ if { ![grt::have_routes] } {
   utl::error FLW 110 "detailed route: 5_1_grt.odb holds no global route"
 }
 
+# The global route's layers: signals on M2 to M7, clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 set start [clock seconds]
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $out/reports/5_route_drc.rpt \
   -output_maze $out/reports/5_route_maze.log \
   -drc_report_iter_step 5 \

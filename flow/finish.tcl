@@ -17,7 +17,29 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# Placed cells and utilization, fill and taps aside
+# Placed cells (fill and taps aside) and utilization (cells, taps and SRAMs
+# over the core)
+set cells 0
+set cell_area 0.0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  if { [$master getType] == "CORE_SPACER" } {
+    continue
+  }
+  set used_area [expr { $used_area + $area }]
+  if { ![$master isBlock] && [$master getType] != "CORE_WELLTAP" } {
+    set cell_area [expr { $cell_area + $area }]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]
+note [format "placed cells %d, cell area %.1f um2, utilization %.1f%%" \
+  $cells $cell_area [expr { 100 * $used_area / $core_area }]]
+
+# Fill and taps carry no logic
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -26,23 +48,6 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set cells 0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
-  if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
-  } elseif { [$master getName] ni $physical_only } {
-    set cell_area [expr { $cell_area + $area }]
-    incr cells
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]
-note [format "placed cells %d, cell area %.1f um2, utilization %.1f%% (cells and SRAMs over the core)" \
-  $cells $cell_area [expr { 100 * ($cell_area + $macro_area) / $core_area }]]
 
 # The database and the DEF go out before extraction, which drops the
 # router's patches
@@ -59,27 +64,42 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 report_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Slack as sign-off's func mode sees it, with scan_en held low as the SDC
+# holds it (the flow leaves it free)
+set_case_analysis 0 [get_ports scan_en]
+note "with scan_en held low:"
+report_slack
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_case_analysis [get_ports scan_en]
 
-# Static drop with the flow's own activity. The platform gives M8 and M9 no
-# resistance, which stops the analysis: take the extraction rules' values.
+# Static drop with the flow's own activity at the slow corner. The
+# platform gives M8 and M9 no resistance, which stops the analysis: take
+# the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_pdnsim_net_voltage -net VDD -voltage 0.63
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -error_file $out/reports/ir_$net.rpt
+foreach {net supply} {VDD 0.63 VSS 0.0} {
+  set_pdnsim_net_voltage -net $net -voltage $supply
+  analyze_power_grid -net $net -corner slow -voltage_file $out/reports/ir_$net.csv
+
+  # Find the worst node in the file of node voltages
+  set worst ""
+  set voltages [open $out/reports/ir_$net.csv]
+  gets $voltages
+  while { [gets $voltages line] >= 0 } {
+    lassign [split $line ,] inst pin layer x y voltage
+    set drop [expr { abs($voltage - $supply) }]
+    if { $worst == "" || $drop > [lindex $worst 0] } {
+      set worst [list $drop $x $y $inst]
+    }
+  }
+  close $voltages
+  lassign $worst drop x y inst
+  note [format "%s: worst drop %.1f mV (%.2f%% of 0.63 V) at (%.1f, %.1f) um, %s" \
+    $net [expr { 1000 * $drop }] [expr { 100 * $drop / 0.63 }] $x $y $inst]
 }
 
-# Picture of the routed block, supplies hidden
-set ::env(QT_QPA_PLATFORM) offscreen
-gui::show "
-  gui::fit
-  gui::set_display_controls {Nets/Power} visible false
-  gui::set_display_controls {Nets/Ground} visible false
-  save_image -resolution 0.2 $out/6_final.png
-" false
-note "wrote 6_final.odb, .def, .v, .spef and .png after [expr { [clock seconds] - $::stage_start }] s"
+note "wrote 6_final.odb, .def, .v and .spef after [expr { [clock seconds] - $::stage_start }] s"
