@@ -2,6 +2,9 @@
 include = "signoff/neuron_engine.limits.toml"
 design = "design.json"
 
+# a flat block of 53,000 cells: every tool gets twice the default time
+patience = 2
+
 # flow results, or another run by -D flow=...
 [vars]
 flow = "build/flow"
