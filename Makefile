@@ -36,7 +36,7 @@ SYNTH_RESULT = $(BUILD)/orfs/results/asap7/neuron_engine/base/1_2_yosys.v
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_scan.odb
 place: $(BUILD)/3_place.odb
-picture: $(BUILD)/3_place.png
+picture: $(BUILD)/3_place.png $(BUILD)/6_final.png
 
 # Rewrite a stamp only when the hash of its inputs changes: a stage then
 # reruns on new content, never on a new date alone. STAMP_VARIABLES names
@@ -129,9 +129,9 @@ flow-ci: $(BUILD)/3_2_global.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_selftest.tcl RUN_LOG_NAME_STEM=ci_selftest FLOW_STAGE=ci_selftest
 
 # Picture of the placed block
-$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture FLOW_STAGE=picture
-	klayout -zz -r flow/picture.py -rd boxes=$(BUILD)/3_place.boxes -rd png=$@
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl flow/picture.py
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$* FLOW_STAGE=picture PICTURE_STAGE=$*
+	klayout -zz -r flow/picture.py -rd boxes=$(BUILD)/$*.boxes -rd png=$@ -rd width=960
 
 # Continuous integration: the test command of the README
 .PHONY: ci test-model function early

@@ -106,10 +106,6 @@ $(BACKEND)/6_final.gds: $(BACKEND)/6_final.def
 	echo "6_final.gds: run took $$(( $$(date +%s) - start )) s" >> $(BACKEND)/notes.txt
 	mv $(BACKEND)/6_1_merged.gds $@
 
-# Picture of the routed block, from the GDS
-$(BACKEND)/6_final.png: $(BACKEND)/6_final.gds flow/gds_picture.py
-	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=$@
-
 # Flush every chain of the final netlist, hold buffers and clock tree included
 $(BACKEND)/6_final_flush.log: $(BACKEND)/6_final.v $(SCAN_BUILD)/chains.tsv tests/scan/run.sh tests/scan/flush_tb.sv \
 		tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v

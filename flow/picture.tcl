@@ -1,7 +1,8 @@
-# Boxes of the placed block, for flow/picture.py
+# Boxes of a placed or routed block, for flow/picture.py
 
 source [file dirname [info script]]/setup.tcl
-read_db $out/3_place.odb
+set stage [expr { [info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place" }]
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 
 # One line for each outline, placed instance and signal pin: kind and box in
@@ -15,14 +16,14 @@ while { [gets $sites line] >= 0 } {
 }
 close $sites
 
-set boxes [open $out/3_place.boxes w]
+set boxes [open $out/$stage.boxes w]
 puts $boxes "dbu [[ord::get_db_tech] getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 set core [$block getCoreArea]
 puts $boxes "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
+  if { [$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getType] == "CORE_SPACER" } {
     continue
   }
   set master [[$inst getMaster] getName]

@@ -4,34 +4,38 @@ The neuron engine is the update stage of one neuron core of the Orchha-NE neurom
 It holds 256 neurons in each of its three lanes, runs each neuron's model microprogram once per timestep with eight hardware threads a lane, and sends the spikes to the core's router.
 It is written in SystemVerilog and hardened flat in ASAP7 at 900 MHz, with six SRAM macros, and is built 128 times on the chip.
 
-![Placed neuron engine](runs/layout.png)
+![Routed neuron engine](runs/layout.png)
 
-The design is **not signed off**: it has been placed, stitched, clocked and globally routed, but not yet detailed-routed, and no whole sign-off run has been made.
+The routed block from `make picture` on commit 64b61c9: the six SRAMs in grey along the south edge, bit-sliced flops in red, other flops in blue, clock gates in green and other cells in light grey.
+
+The design is **not signed off**. The first full pass reached GDS with the router stopped after its first iteration, so the layout still has router markers, shorts and DRC errors, and signoff/pending lists every miss of the whole sign-off run.
 
 ## Targets and results
 
-Figures come from `make place` and `make report-place` on commit 1ae5fcb (runs/trial-placement.rst), `make scan` and `make scan-flush` on commit d19aa51 (runs/scan-stitch.rst), `make clock-check global-route` on commit 554d138 (runs/clock-tree-global-route.rst), and `signoff run --only lock,design,bench,coverage,mutants` on commit dcc8202.
+Figures come from the first full pass on commit 64b61c9 (runs/first-full-pass.rst): the flow from an empty build folder by `make global-route` and `make signoff`, with `signoff run signoff/neuron_engine.toml --record`, `make views` and `make own-checks` started side by side once the GDS was written. The bench, coverage and mutant figures come from that sign-off run, and its figures are in runs/signoff.csv.
 
 | Target | Specification | Measured | Stage |
 | --- | --- | --- | --- |
-| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | worst setup slack +11.5 ps with `scan_en` held low | global route, estimated wires |
-| Hold at SS and FF | no negative slack | +6.9 ps at FF | global route, estimated wires |
-| Placed cells | about 50,000 | 53,175 plus 2,685 taps and end caps | after the tree and hold repair |
+| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup met in both modes at every corner (sign-off), +14.8 ps at SS in the flow | routed, extracted |
+| Hold at SS and FF | no negative slack | met at every corner (sign-off), +4.7 ps at FF in the flow | routed, extracted |
+| Placed cells | about 50,000 | 50,484, plus 2,685 taps and end caps and 6 SRAMs | routed |
 | Lanes | 2 to 4, planned 3 | 3 | synthesis |
 | Timestep of a 20-microword model | at most 5,200 cycles | 5,141 cycles | RTL bench |
-| Outline | 2:1, long side east-west | core 199.152 x 99.360 um, die 203.472 x 103.680 um | floorplan |
-| Starting utilization | 54% | 53.6% | floorplan |
-| Clock insertion | at most 350 ps | 333.4 ps slow, 213.5 ps fast | clock tree, estimated wires |
-| Clock skew | at most 80 ps | 62.7 ps slow, 42.4 ps fast | clock tree, estimated wires |
-| Port registers from the mean | within 55 ps | 15.9 ps | clock tree, estimated wires |
-| SLVT share | at most 32% of cells | 10.3% | placement |
-| Bit-slice sites | within 2 um | 0.000 um for 8,766 flops | after the tree and hold repair |
-| Scan | eight chains, full scan | 8 chains of 1,441 to 1,472 flops, all flushed | stitched netlist |
-| Routing | no overflow, signals on M1 to M7 | no overflow on M2 to M7 | global route |
+| Outline | 2:1, long side east-west | core 199.152 x 99.360 um, die 203.472 x 103.680 um (21,096 um2) | floorplan, fixed at RTL freeze |
+| Starting utilization | 54% | 53.6% (60.9% after routing) | floorplan |
+| Clock insertion | at most 350 ps | 324.7 ps slow, 250.4 ps typical, 210.4 ps fast | routed, extracted |
+| Clock skew | at most 80 ps | 64.7 ps slow, 50.7 ps typical, 44.1 ps fast | routed, extracted |
+| Port registers from the mean | within 55 ps | 19.8 ps | routed, extracted |
+| SLVT share | at most 32% of cells | 9.5% | routed |
+| Bit-slice sites | within 2 um | 0.000 um for 8,766 flops | routed |
+| Scan | eight chains, full scan | 8 chains of 1,441 to 1,472 flops, all flushed on the final netlist | routed |
+| Routing | no overflow, no marker, signals on M1 to M7 | no overflow at global route; 40,766 router markers and 8,041 shorts after one iteration; no signal above M7 | detailed route, one iteration |
+| Electrical | slew, capacitance and fanout limits | 196 pins over the 320-ps slew limit at SS, most on `scan_en` branches | routed, extracted |
+| Static IR drop | within 3% per rail | 1.76% (12.3 mV) over the M9 pins, workload activity | routed, extracted |
+| DRC, LVS | no marker, no short | 1,810 markers in 23 rules (47 of 231 windows); 1,257 shorted groups | routed |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL bench |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | RTL bench |
-| Static IR drop | within 3% per rail | not run yet | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
+| Mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control | RTL bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; routing, drc, lvs and electrical failed, each listed in signoff/pending | whole run |
 
 ## Using the repository
 
@@ -48,7 +52,11 @@ It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --o
 | `make place` | Bit-slice placement, global placement, repair and detailed placement |
 | `make scan`, `make scan-flush` | Scan chains on the placed block, and the flush of every chain |
 | `make cts`, `make clock-check`, `make global-route` | Clock tree, its insertion and skew check at each corner, global route |
-| `make picture` | PNG of the placed block |
+| `make detail-route`, `make finish`, `make gds` | Detailed route, fill, extraction, the final database, DEF, netlist and SPEF, and the GDS |
+| `make views` | Hand-off views in build/flow/views: GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, fast and typical corners, one corner a session |
+| `make own-checks` | The project's own checks: floorplan, scan flush of the final netlist, four-state reset, routed clock tree at three corners, SLVT share and bit-slice sites |
+| `make signoff` | Everything to GDS, the views, the whole sign-off run with `--record`, then the own checks; an own check that fails must stand in signoff/pending |
+| `make picture` | PNG of the placed and of the routed block |
 | `tb/run.sh` | The testbench's runs in Verilator, with the project's own simulation models |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in tests/cases/ |
 
@@ -65,7 +73,11 @@ build/ holds every result and is not committed; make it a link to a cache folder
 ## Status
 
 Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), and the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6).
-Open: the first full pass. Scan stitching, the scan flush, the four-state reset test, the clock tree and global routing are in; detailed routing, fill, GDS, the whole sign-off run with its pending list, the RTL freeze, `make signoff` and the hand-off views are not done yet.
-The design is not signed off, and signoff/pending does not exist yet because no whole sign-off run has been made.
+
+RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2).
+
+Open: the first full pass. Scan, the clock tree, routing to GDS, the whole sign-off run, coverage in CI, the RTL freeze, `make signoff` and the hand-off views are in. The router does not converge on this placement: the register-file columns of each lane hold 80 to 90% of the M2 to M5 capacity at global route, and the full router still had 15,350 markers in its fourth iteration after 2 hours 25 minutes. The first pass therefore stops the router after one iteration (flow/detail_route.tcl), and the layout has router markers, shorts and DRC errors. The next pass must give the register-file block room and route to zero markers, then repair slew on extracted wires.
+
+The design is not signed off. signoff/pending lists every miss of the whole run; the project's own checks all pass.
 
 Surviving mutants are listed in runs/trial-placement.rst with the reason each one changes nothing at the ports.
