@@ -95,6 +95,7 @@ lvs             failed: 1,257 shorted groups, VDD to VSS among them
 =============== ========================================================================================
 
 Each miss stands in signoff/pending.
+With that list, ``signoff run --only electrical,lvs,routing,drc`` on the same database showed all four checks as OPEN.
 The routing, drc and lvs misses come from the unfinished route.
 The worst slew misses are on two kinds of net: the configuration write data, where an SDFHx1 in the west strip (``u_config_decoder.cfg_wdata[9]``) drives a long wire to the buffers that feed the lanes (``place3980/A``, 488 ps at SS), and ``scan_en`` branches into the register-file clock gates (``g_word[5].u_gate.u_icg/SE``, 449 ps at TT).
 The other pins over the limit were not read one by one.

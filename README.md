@@ -16,8 +16,8 @@ Figures come from the first full pass on commit 64b61c9 (runs/first-full-pass.rs
 
 | Target | Specification | Measured | Stage |
 | --- | --- | --- | --- |
-| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup met in both modes at every corner (sign-off), +14.8 ps at SS in the flow | routed, extracted |
-| Hold at SS and FF | no negative slack | met at every corner (sign-off), +4.7 ps at FF in the flow | routed, extracted |
+| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup +24.8 ps, met in both modes at every corner (sign-off); +14.8 ps at SS in the flow | routed, extracted |
+| Hold at SS and FF | no negative slack | hold +4.7 ps, met at every corner (sign-off and the flow) | routed, extracted |
 | Placed cells | about 50,000 | 50,484, plus 2,685 taps and end caps and 6 SRAMs | routed |
 | Lanes | 2 to 4, planned 3 | 3 | synthesis |
 | Timestep of a 20-microword model | at most 5,200 cycles | 5,141 cycles | RTL bench |
@@ -30,7 +30,7 @@ Figures come from the first full pass on commit 64b61c9 (runs/first-full-pass.rs
 | Bit-slice sites | within 2 um | 0.000 um for 8,766 flops | routed |
 | Scan | eight chains, full scan | 8 chains of 1,441 to 1,472 flops, all flushed on the final netlist | routed |
 | Routing | no overflow, no marker, signals on M1 to M7 | no overflow at global route; 40,766 router markers and 8,041 shorts after one iteration; no signal above M7 | detailed route, one iteration |
-| Electrical | slew, capacitance and fanout limits | 196 pins over the 320-ps slew limit at SS, most on `scan_en` branches | routed, extracted |
+| Electrical | slew, capacitance and fanout limits | 196 pins over the 320-ps slew limit at SS, among them configuration write data and `scan_en` branches into the register-file clock gates | routed, extracted |
 | Static IR drop | within 3% per rail | 1.76% (12.3 mV) over the M9 pins, workload activity | routed, extracted |
 | DRC, LVS | no marker, no short | 1,810 markers in 23 rules (47 of 231 windows); 1,257 shorted groups | routed |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL bench |
