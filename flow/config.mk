@@ -55,3 +55,13 @@ export SETUP_SLACK_MARGIN = 0
 # hold repair after the tree and at global route aims this far (ps) above
 # zero, for the step from estimated to extracted parasitics
 export HOLD_MARGIN_PS = 15
+
+# Detailed route
+
+# Caps on the router's iterations (0 stops it after its first), in the
+# detailed route and in the post-route ECO. The second pass's route had not
+# converged after 22 iterations and 3.5 hours (runs/closure-pass.rst); the
+# caps end the run within a session, and sign-off then reports the markers
+# that are left.
+export ROUTE_END_ITER     = 12
+export ECO_ROUTE_END_ITER = 4

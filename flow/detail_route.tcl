@@ -10,11 +10,18 @@ if { ![grt::have_routes] } {
 # The global route's layers: signals on M2 to M7, clocks on M4 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route to convergence, and keep the router's markers after each iteration,
-# so that a run stopped for want of convergence still shows where they lie
+# Route, and keep the router's markers after each iteration, so that a run
+# stopped for want of convergence still shows where they lie. ROUTE_END_ITER
+# (config.mk) caps the iterations, so that a route that does not converge
+# still ends within a session; its markers then stay in the report.
+set route_args {}
+if { [info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) != "" } {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+  note "router capped at iteration $::env(ROUTE_END_ITER)"
+}
 set start [clock seconds]
 utl::teeStringBegin
-detailed_route \
+detailed_route {*}$route_args \
   -output_drc $out/reports/5_route_drc.rpt \
   -output_maze $out/reports/5_route_maze.log \
   -drc_report_iter_step 1 \

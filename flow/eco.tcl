@@ -217,8 +217,9 @@ note "nets to route: $unrouted unrouted, $new_nets new"
 # Route the changed nets globally
 global_route -end_incremental
 
-# Route the changed nets in detail. ECO_ROUTE_END_ITER caps the router's
-# iterations, for tests only: 0 stops it after its first.
+# Route the changed nets in detail. ECO_ROUTE_END_ITER (config.mk) caps the
+# router's iterations, as ROUTE_END_ITER does for the detailed route: 0
+# stops it after its first.
 set route_args {}
 if { [info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) != "" } {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITER)

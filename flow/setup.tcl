@@ -59,9 +59,13 @@ proc read_constraints { } {
 # filled 80 to 90% of M2 to M5 over the register-file rows without overflow,
 # and the router then left most of its markers there on M2 and M3, where the
 # cells' pins take the tracks. Global route plans less on M2 and M3 and more
-# on M5 to M7, which it used at 3 to 20%.
+# on M5 to M7, which it used at 3 to 20%. On the second pass's tree
+# (runs/closure-pass.rst, trial G1), 0.65 and 0.55 on M2 and M3 and 0.15
+# above, in place of 0.50, 0.40, 0.25 and 0.20, moved 31% of M2's demand
+# and 17% of M3's to M4 and M5 (M4-M5 still at 36 to 40% of their
+# resource), for 0.6% more wire and no overflow.
 proc set_layer_adjustments { } {
-  foreach {layer adjustment} { M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.15 M7 0.15 } {
+  foreach {layer adjustment} { M2 0.65 M3 0.55 M4 0.15 M5 0.15 M6 0.15 M7 0.15 } {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
