@@ -107,11 +107,37 @@ end of iterations     15,350 in iteration 3,                                  19
 6 to 11               2 h 25 min after the start                              (3 to 4 min each)
 end of iterations                                                             122, 119, 113, 106, 105, 234
 12 to 17
+end of iterations                                                             118, 102, 102, 99; 96 at 60%
+18 to 21                                                                      of iteration 22, when the
+                                                                              session's end stopped it
 ===================== =========================== =========================== ===========================
 
 The router's pin access and track assignment took 18 minutes before iteration 0, and iterations 0 to 11 took 2 hours 10 minutes, so X2 misses the 90-minute aim by far even before its tail ends.
-The markers fell by a factor of 34 in the first four iterations and then by 5 to 15% an iteration from the fifth to the sixteenth, and rose again to 234 in the seventeenth; the run was still going when this record was written, so the end of the tail, the markers' places and the routed database are not known.
+The markers fell by a factor of 34 in the first four iterations and then by 5 to 15% an iteration from the fifth to the sixteenth, rose again to 234 in the seventeenth, and stood at 99 after the twenty-first, 3 hours 30 minutes after the router started.
+The session's end stopped the run in iteration 22, so the end of the tail, the markers' places and a routed database are not known.
 X2's router never wrote a report of its markers before its end, so where the last hundred lie was not read; the flow now keeps one after every iteration.
+
+Trial G1: less of M2 and M3 at global route
+--------------------------------------------
+
+X2's global route kept M2 and M3 at 80 to 99% of their lowered capacity over the register-file rows, while M4 and M5 stood at 30 to 80% there and the first pass's markers were mostly on M2 and M3.
+G1 ran ``flow/global_route.tcl`` on X2's ``4_cts.odb`` at 4 threads with adjustments of 0.65 on M2, 0.55 on M3 and 0.15 on M4 to M7, in place of 0.50, 0.40, 0.25, 0.20, 0.15 and 0.15.
+From the router's final congestion report (GRT-0096):
+
+====== ================== ==================
+Layer  X2 demand          G1 demand
+====== ================== ==================
+M2     148,213 (52.1%)    102,947 (56.0%)
+M3     239,952 (51.0%)    199,879 (56.5%)
+M4     170,101 (35.8%)    211,020 (39.9%)
+M5     115,665 (23.8%)    151,149 (28.1%)
+M6     85,650 (21.9%)     93,182 (23.8%)
+M7     42,137 (10.1%)     47,789 (11.4%)
+====== ================== ==================
+
+G1 moved 31% of M2's demand and 17% of M3's up to M4 and M5, with 579,104 um of wire against 575,807 um, and no overflow after 3 extra iterations.
+Before repair, setup at SS was +29.4 ps (X2 +34.3 ps) and hold at FF -9.7 ps (X2 -1.5 ps); after repair, +27.8 ps and +14.7 ps with 31 cells for slew and load and 155 hold buffers.
+Main takes these adjustments from commit b1614a1 on.
 
 Conclusions
 -----------
