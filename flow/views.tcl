@@ -43,6 +43,13 @@ read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+
+# Read the SPEF again before the model. The SDC's at_mean_arrival has timed
+# the block with the SDC's 5 fF set_load on the outputs, and OpenSTA keeps
+# the parasitics it reduced then. write_timing_model sets the loads aside, so
+# without a fresh reduction its clock-to-output arcs would carry the 5 fF
+# already and the top would add it again, 14 ps at slow.
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
 note "$corner: wrote $::env(DESIGN_NAME)_$corner.lib and .spef"
