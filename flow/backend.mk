@@ -123,20 +123,27 @@ $(BACKEND)/6_final_flush.log: $(BACKEND)/6_final.v $(SCAN_BUILD)/chains.tsv test
 	@mv $@.part $@
 final-flush: $(BACKEND)/6_final_flush.log
 
-# Hand-off views: GDS, abstract, netlist, the SDC of each mode, and timing
-# model and parasitics at each corner, one corner a session
+# Hand-off views: GDS, abstract, netlist, the SDC of each mode, and the late
+# and early timing models and parasitics at each corner, one corner a session
 VIEWS = $(BACKEND)/views
 views: $(VIEWS)/neuron_engine.gds $(VIEWS)/neuron_engine.lef $(VIEWS)/neuron_engine.v \
 	$(VIEWS)/neuron_engine.def $(VIEWS)/neuron_engine_slice_sites.tsv \
 	$(VIEWS)/neuron_engine_func.sdc $(VIEWS)/neuron_engine_shift.sdc \
-	$(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/neuron_engine_$(corner).lib $(VIEWS)/neuron_engine_$(corner).spef)
+	$(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/neuron_engine_$(corner).lib \
+		$(VIEWS)/neuron_engine_$(corner)_early.lib $(VIEWS)/neuron_engine_$(corner).spef)
 
-$(VIEWS)/neuron_engine_%.lib: $(BACKEND)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
+# OpenSTA's model and the port times, then the models with the derates
+$(VIEWS)/model_%.lib: $(BACKEND)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 	@mkdir -p $(@D)
 	$(call backend_stage,views.tcl,CORNERS=$* VIEWS_DIR=$(CURDIR)/$(VIEWS))
-$(VIEWS)/neuron_engine_%.spef: $(VIEWS)/neuron_engine_%.lib
+$(VIEWS)/neuron_engine_%.lib: $(VIEWS)/model_%.lib flow/views_liberty.py
+	python3 flow/views_liberty.py $< $(VIEWS)/model_$*.tsv $@.part $(VIEWS)/neuron_engine_$*_early.lib
+	@mv $@.part $@
+$(VIEWS)/neuron_engine_%_early.lib: $(VIEWS)/neuron_engine_%.lib
 	@test -f $@
-$(VIEWS)/neuron_engine.lef: $(VIEWS)/neuron_engine_slow.lib
+$(VIEWS)/neuron_engine_%.spef: $(VIEWS)/model_%.lib
+	@test -f $@
+$(VIEWS)/neuron_engine.lef: $(VIEWS)/model_slow.lib
 	@test -f $@
 
 $(VIEWS)/neuron_engine.def: $(BACKEND)/6_final.def

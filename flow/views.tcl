@@ -44,15 +44,107 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-# Read the SPEF again before the model. The SDC's at_mean_arrival has timed
-# the block with the SDC's 5 fF set_load on the outputs, and OpenSTA keeps
-# the parasitics it reduced then. write_timing_model sets the loads aside, so
-# without a fresh reduction its clock-to-output arcs would carry the 5 fF
-# already and the top would add it again, 14 ps at slow.
+# Pick the point of a path at a pin
+proc point_at { path_end pin_name } {
+  foreach point [get_property $path_end points] {
+    if { [get_full_name [get_property $point pin]] == $pin_name } {
+      return $point
+    }
+  }
+  return ""
+}
+
+# Time one edge at a port: the latest arrival at an input that meets setup,
+# the earliest that meets hold, or an output's latest and earliest arrival.
+# Answers "" where no path is timed.
+proc port_time { port kind rf } {
+  switch $kind {
+    setup { set ends [find_timing_paths -${rf}_from [get_ports $port] -path_delay max] }
+    hold  { set ends [find_timing_paths -${rf}_from [get_ports $port] -path_delay min] }
+    late  { set ends [find_timing_paths -${rf}_to [get_ports $port] -path_delay max] }
+    early { set ends [find_timing_paths -${rf}_to [get_ports $port] -path_delay min] }
+  }
+  if { ![llength $ends] } {
+    return ""
+  }
+  set end [lindex $ends 0]
+  set point [point_at $end $port]
+  if { $point == "" } {
+    return ""
+  }
+  set arrival [get_property $point arrival]
+  switch $kind {
+    setup { return [expr { $arrival + [get_property $end slack] }] }
+    hold  { return [expr { $arrival - [get_property $end slack] }] }
+    default { return $arrival }
+  }
+}
+
+# Time every port at both edges
+proc port_times { } {
+  set found {}
+  foreach port [get_ports [all_inputs -no_clocks]] {
+    foreach kind {setup hold} {
+      foreach rf {rise fall} {
+        dict set found [get_full_name $port] $kind $rf [port_time [get_full_name $port] $kind $rf]
+      }
+    }
+  }
+  foreach port [get_ports [all_outputs]] {
+    foreach kind {late early} {
+      foreach rf {rise fall} {
+        dict set found [get_full_name $port] $kind $rf [port_time [get_full_name $port] $kind $rf]
+      }
+    }
+  }
+  return $found
+}
+
+# Total load of an output's net in fF, the SDC's set_load included
+proc port_load { port } {
+  utl::teeStringBegin
+  report_net -digits 4 $port
+  set text [utl::teeStringEnd]
+  if { ![regexp {Total capacitance: ([0-9.]+)} $text -> load] } {
+    utl::error FLW 122 "views: no load found for output $port"
+  }
+  return $load
+}
+
+# Time the ports with the SDC's derates, then without. write_timing_model
+# sets the derates aside, so flow/views_liberty.py moves each arc of the model
+# by the difference.
+note "$corner: timing the ports with derates"
+set derated [port_times]
+unset_timing_derate
+note "$corner: timing the ports without derates"
+set bare [port_times]
+
+# Write the figures
+set table [open $views/model_$corner.tsv w]
+puts $table "# port\tkind\tedge\tderated\tbare\tload"
+dict for {port kinds} $derated {
+  dict for {kind edges} $kinds {
+    dict for {rf value} $edges {
+      if { $value == "" } {
+        continue
+      }
+      set load [expr { $kind in {late early} ? [port_load $port] : "-" }]
+      puts $table "$port\t$kind\t$rf\t$value\t[dict get $bare $port $kind $rf]\t$load"
+    }
+  }
+}
+close $table
+
+# Read the SPEF again before the model. The block has been timed with the
+# SDC's 5 fF set_load on the outputs (by the SDC's at_mean_arrival, too), and
+# OpenSTA keeps the parasitics it reduced then. write_timing_model sets the
+# loads aside, so without a fresh reduction its clock-to-output arcs would
+# carry the 5 fF already and the top would add it again, 14 ps at slow.
 read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-  -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
-note "$corner: wrote $::env(DESIGN_NAME)_$corner.lib and .spef"
+  -cell_name $::env(DESIGN_NAME) $views/model_$corner.lib
+note "$corner: wrote model_$corner.lib, model_$corner.tsv and $::env(DESIGN_NAME)_$corner.spef"
 
 # Abstract, from the slow session
 if { $corner == "slow" } {
