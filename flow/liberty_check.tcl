@@ -2,12 +2,12 @@
 
 # Two sessions a corner, one corner a session. LIBERTY_CHECK_STEP=flat times
 # the routed block flat and writes each port's figures to a table;
-# LIBERTY_CHECK_STEP=model times the Liberty model of the block in a wrapper,
-# reads that table and compares. All times are in ps from the clock's rising
-# edge at the clk port.
+# LIBERTY_CHECK_STEP=model times the late and early models of the block in a
+# wrapper, reads that table and compares. All times are in ps from the
+# clock's rising edge at the clk port.
 source [file dirname [info script]]/setup.tcl
 if { [llength $::env(CORNERS)] != 1 } {
-  utl::error FLW 150 "liberty check: load exactly one corner (CORNERS=slow or CORNERS=fast), not $::env(CORNERS)"
+  utl::error FLW 150 "liberty check: load exactly one corner (CORNERS=slow, fast or typical), not $::env(CORNERS)"
 }
 set corner $::env(CORNERS)
 set step $::env(LIBERTY_CHECK_STEP)
@@ -42,15 +42,15 @@ proc through_sram { path_end } {
   return 0
 }
 
-# Measure one figure: the latest arrival at an input that meets setup, the
-# earliest that meets hold, or an output's latest and earliest arrival.
-# Answers {value sram}, or {} where no path is timed.
-proc measure { port kind } {
+# Measure one figure for one edge at the port: the latest arrival at an
+# input that meets setup, the earliest that meets hold, or an output's latest
+# and earliest arrival. Answers {value sram}, or {} where no path is timed.
+proc measure { port kind rf } {
   switch $kind {
-    setup  { set ends [find_timing_paths -from [get_ports $port] -path_delay max] }
-    hold   { set ends [find_timing_paths -from [get_ports $port] -path_delay min] }
-    late   { set ends [find_timing_paths -to [get_ports $port] -path_delay max] }
-    early  { set ends [find_timing_paths -to [get_ports $port] -path_delay min] }
+    setup  { set ends [find_timing_paths -${rf}_from [get_ports $port] -path_delay max] }
+    hold   { set ends [find_timing_paths -${rf}_from [get_ports $port] -path_delay min] }
+    late   { set ends [find_timing_paths -${rf}_to [get_ports $port] -path_delay max] }
+    early  { set ends [find_timing_paths -${rf}_to [get_ports $port] -path_delay min] }
   }
   if { ![llength $ends] } {
     return {}
@@ -75,12 +75,16 @@ proc measure_ports { } {
   set found {}
   foreach port $::inputs {
     foreach kind {setup hold} {
-      dict set found $port $kind [measure $port $kind]
+      foreach rf {rise fall} {
+        dict set found $port $kind $rf [measure $port $kind $rf]
+      }
     }
   }
   foreach port $::outputs {
     foreach kind {late early} {
-      dict set found $port $kind [measure $port $kind]
+      foreach rf {rise fall} {
+        dict set found $port $kind $rf [measure $port $kind $rf]
+      }
     }
   }
   return $found
@@ -101,22 +105,18 @@ if { $step == "flat" } {
   note "$corner: timing the flat block"
   set derated [measure_ports]
 
-  # Measure without derates, as write_timing_model does
-  unset_timing_derate
-  note "$corner: timing the flat block without derates"
-  set bare [measure_ports]
-
   # Write the figures
   set table [open $figures.part w]
-  puts $table "# port\tkind\tflat\tflat_underated\tsram"
+  puts $table "# port\tkind\tedge\tflat\tsram"
   dict for {port kinds} $derated {
-    dict for {kind found} $kinds {
-      lassign $found value sram
-      lassign [dict get $bare $port $kind] plain
-      if { $value == "" } {
-        set value - ; set plain - ; set sram 0
+    dict for {kind edges} $kinds {
+      dict for {rf found} $edges {
+        lassign $found value sram
+        if { $value == "" } {
+          set value - ; set sram 0
+        }
+        puts $table "$port\t$kind\t$rf\t$value\t$sram"
       }
-      puts $table "$port\t$kind\t$value\t$plain\t$sram"
     }
   }
   close $table
@@ -128,6 +128,7 @@ if { $step == "flat" } {
 # Tolerance in ps
 set tolerance [expr { [info exists ::env(LIBERTY_CHECK_TOLERANCE)] ? $::env(LIBERTY_CHECK_TOLERANCE) : 2.0 }]
 set lib $::env(LIBERTY_CHECK_LIB)
+set early_lib $::env(LIBERTY_CHECK_EARLY_LIB)
 set report $::env(LIBERTY_CHECK_REPORT)
 file delete -force $report
 
@@ -141,14 +142,16 @@ foreach line [split [read $table] \n] {
   if { $line == "" || [string match #* $line] } {
     continue
   }
-  lassign [split $line \t] port kind value plain sram
-  dict set flat $port $kind [list $value $plain $sram]
+  lassign [split $line \t] port kind rf value sram
+  dict set flat $port $kind $rf [list $value $sram]
 }
 close $table
 
-# Read the model
-note "$corner: reading [file tail $lib]"
-read_liberty -corner $corner $lib
+# Read the models as the top does: the late one for max delays, the early
+# one for min delays
+note "$corner: reading [file tail $lib] and [file tail $early_lib]"
+read_liberty -corner $corner -max $lib
+read_liberty -corner $corner -min $early_lib
 read_lef $::env(TECH_LEF)
 read_lef $views/$::env(DESIGN_NAME).lef
 
@@ -210,6 +213,10 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
+# Keep the SDC's derates off the block, whose models carry them already
+set_timing_derate -cell_delay -early 1.0 [get_cells block]
+set_timing_derate -cell_delay -late 1.0 [get_cells block]
+
 # Check that each port has an arc from clk in the model: a check arc to an
 # input, a clock-to-output arc to an output
 set missing {}
@@ -224,39 +231,41 @@ foreach port [concat $inputs $outputs] {
 note "$corner: timing the model"
 set model [measure_ports]
 
-# Compare port by port
+# Compare port by port and edge by edge
 set lines {}
-lappend lines [format "%-16s %-6s %9s %9s %9s %7s  %s" port figure flat model difference "no OCV" note]
+lappend lines [format "%-16s %-6s %-5s %9s %9s %9s  %s" port figure edge flat model difference note]
 set worst 0.0
 set failures {}
 foreach port [concat $inputs $outputs] {
   foreach kind [expr { $port in $inputs ? {setup hold} : {late early} }] {
-    lassign [dict get $flat $port $kind] value plain sram
-    lassign [dict get $model $port $kind] model_value
-    set label [dict get {setup "setup" hold "hold" late "max" early "min"} $kind]
-    if { $value == "-" || $model_value == "" } {
-      lappend lines [format "%-16s %-6s %9s %9s %9s %7s  %s" $port $label $value \
-        [expr { $model_value == "" ? "-" : [format %.1f $model_value] }] - - "no path"]
-      if { $value != "-" || $model_value != "" } {
-        lappend failures "$port $label timed on one side only"
+    foreach rf {rise fall} {
+      lassign [dict get $flat $port $kind $rf] value sram
+      lassign [dict get $model $port $kind $rf] model_value
+      set label [dict get {setup "setup" hold "hold" late "max" early "min"} $kind]
+      if { $value == "-" || $model_value == "" } {
+        lappend lines [format "%-16s %-6s %-5s %9s %9s %9s  %s" $port $label $rf $value \
+          [expr { $model_value == "" ? "-" : [format %.1f $model_value] }] - "no path"]
+        if { $value != "-" || $model_value != "" } {
+          lappend failures "$port $label $rf timed on one side only"
+        }
+        continue
       }
-      continue
-    }
-    set difference [expr { $model_value - $value }]
-    set note [expr { $sram ? "through an SRAM: estimate" : "" }]
-    lappend lines [format "%-16s %-6s %9.1f %9.1f %9.1f %7.1f  %s" $port $label $value $model_value \
-      $difference [expr { $model_value - $plain }] $note]
-    set worst [expr { max($worst, abs($difference)) }]
-    if { abs($difference) > $tolerance } {
-      lappend failures [format "%s %s off by %.1f ps" $port $label $difference]
+      set difference [expr { $model_value - $value }]
+      set note [expr { $sram ? "through an SRAM: estimate" : "" }]
+      lappend lines [format "%-16s %-6s %-5s %9.1f %9.1f %9.1f  %s" $port $label $rf $value $model_value \
+        $difference $note]
+      set worst [expr { max($worst, abs($difference)) }]
+      if { abs($difference) > $tolerance } {
+        lappend failures [format "%s %s %s off by %.1f ps" $port $label $rf $difference]
+      }
     }
   }
 }
 lappend lines "" "setup: latest arrival that meets setup; hold: earliest arrival that meets hold;"
-lappend lines "max, min: latest and earliest arrival at the output; difference: model - flat;"
-lappend lines "no OCV: model - flat timed without the SDC's derates"
+lappend lines "max, min: latest and earliest arrival at the output; edge: at the port;"
+lappend lines "difference: model - flat"
 lappend lines [format "worst difference %.1f ps, tolerance %.1f ps" $worst $tolerance]
-puts "liberty check at $corner ($lib):"
+puts "liberty check at $corner ([file tail $lib], [file tail $early_lib]):"
 puts [join $lines \n]
 
 # Judge
@@ -268,7 +277,7 @@ if { [llength $failures] } {
     [join $failures {; }]"
 }
 set file [open $report w]
-puts $file "liberty check at $corner: [file tail $lib] against the flat block"
+puts $file "liberty check at $corner: [file tail $lib] and [file tail $early_lib] against the flat block"
 puts $file [join $lines \n]
 close $file
 note [format "%s: model within %.1f ps of the flat block (worst %.1f ps)" $corner $tolerance $worst]

@@ -5,7 +5,7 @@
 
 # The build folder with 6_final.odb and views/, and the corners to check
 VIEWS_CHECK_BUILD   ?= build/flow
-VIEWS_CHECK_CORNERS ?= slow fast
+VIEWS_CHECK_CORNERS ?= slow fast typical
 # Other runs share the machine
 VIEWS_CHECK_THREADS ?= 4
 
@@ -25,40 +25,45 @@ $(VIEWS_CHECK_BUILD)/liberty_check_%_flat.tsv: flow/setup.tcl flow/liberty_check
 		CORNERS=$* LIBERTY_CHECK_STEP=flat LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/$(@F)
 	@test -f $@
 
-# The model against them, in a session of its own
+# The late and early models against them, in a session of their own
 $(VIEWS_CHECK_BUILD)/liberty_check_%.rpt: $(VIEWS_CHECK_BUILD)/liberty_check_%_flat.tsv
 	@rm -f $@
 	$(VIEWS_CHECK_RUN) RUN_LOG_NAME_STEM=liberty_check_$* FLOW_STAGE=liberty_check_$* \
 		CORNERS=$* LIBERTY_CHECK_STEP=model LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/$(<F) \
-		LIBERTY_CHECK_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_$*.lib LIBERTY_CHECK_REPORT=$(VIEWS_CHECK_OUT)/$(@F)
+		LIBERTY_CHECK_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_$*.lib \
+		LIBERTY_CHECK_EARLY_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_$*_early.lib \
+		LIBERTY_CHECK_REPORT=$(VIEWS_CHECK_OUT)/$(@F)
 	@test -f $@
 
-# The check must fail on a copy of the slow model with ts_done's
-# clock-to-output scaled by 1.05, against the same flat figures. The model
-# as written misses the flat block by up to 34 ps at slow (runs/liberty-check.rst),
-# so both copies are judged at a tolerance that the one as written meets.
+# The check must pass on the slow models as written and fail on copies with
+# ts_done's clock-to-output scaled by 1.05, both at the check's tolerance
 VIEWS_CHECK_BAD = $(VIEWS_CHECK_BUILD)/liberty_check_bad
-VIEWS_CHECK_SELFTEST_TOLERANCE ?= 40
+VIEWS_CHECK_SLOW_RUN = $(VIEWS_CHECK_RUN) CORNERS=slow LIBERTY_CHECK_STEP=model \
+	LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/liberty_check_slow_flat.tsv
 views-check-selftest: $(VIEWS_CHECK_BUILD)/liberty_check_slow_flat.tsv
 	@mkdir -p $(VIEWS_CHECK_BAD)
-	@awk '/pin\("ts_done"\)/ { inside = 1 } /pin\("ts_start"\)/ { inside = 0 } \
-		inside && /cell_(rise|fall)\(/ { table = 1 } inside && /_transition\(/ { table = 0 } \
-		inside && table && /^ *values\(/ { split($$0, part, "\""); n = split(part[2], value, ","); line = ""; \
-			for (i = 1; i <= n; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", value[i] * 1.05); \
-			sub(/"[^"]*"/, "\"" line "\""); scaled++ } \
-		{ print } END { if (scaled != 2) exit 1 }' $(VIEWS_CHECK_BUILD)/views/neuron_engine_slow.lib > $(VIEWS_CHECK_BAD)/neuron_engine_slow.lib || \
-		{ echo "liberty check selftest: ts_done's tables not found"; exit 1; }
-	@$(VIEWS_CHECK_RUN) RUN_LOG_NAME_STEM=liberty_check_good FLOW_STAGE=liberty_check_good \
-		CORNERS=slow LIBERTY_CHECK_STEP=model LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/liberty_check_slow_flat.tsv \
-		LIBERTY_CHECK_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_slow.lib LIBERTY_CHECK_TOLERANCE=$(VIEWS_CHECK_SELFTEST_TOLERANCE) \
+	@for model in neuron_engine_slow neuron_engine_slow_early; do \
+		awk '/pin\("ts_done"\)/ { inside = 1 } /pin\("ts_start"\)/ { inside = 0 } \
+			inside && /cell_(rise|fall)\(/ { table = 1 } inside && /_transition\(/ { table = 0 } \
+			inside && table && /^ *values\(/ { split($$0, part, "\""); n = split(part[2], value, ","); line = ""; \
+				for (i = 1; i <= n; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", value[i] * 1.05); \
+				sub(/"[^"]*"/, "\"" line "\""); scaled++ } \
+			{ print } END { if (scaled != 2) exit 1 }' $(VIEWS_CHECK_BUILD)/views/$$model.lib > $(VIEWS_CHECK_BAD)/$$model.lib || \
+			{ echo "liberty check selftest: ts_done's tables not found in $$model.lib"; exit 1; }; \
+	done
+	@echo "liberty check selftest: checking the slow models as written"
+	@$(VIEWS_CHECK_SLOW_RUN) RUN_LOG_NAME_STEM=liberty_check_good FLOW_STAGE=liberty_check_good \
+		LIBERTY_CHECK_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_slow.lib \
+		LIBERTY_CHECK_EARLY_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_slow_early.lib \
 		LIBERTY_CHECK_REPORT=$(abspath $(VIEWS_CHECK_BAD))/good.rpt > $(VIEWS_CHECK_BAD)/good.log 2>&1 || \
-		{ echo "liberty check selftest: the model as written failed at $(VIEWS_CHECK_SELFTEST_TOLERANCE) ps ($(VIEWS_CHECK_BAD)/good.log)"; exit 1; }
-	@if $(VIEWS_CHECK_RUN) RUN_LOG_NAME_STEM=liberty_check_bad FLOW_STAGE=liberty_check_bad \
-		CORNERS=slow LIBERTY_CHECK_STEP=model LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/liberty_check_slow_flat.tsv \
+		{ echo "liberty check selftest: the models as written failed ($(VIEWS_CHECK_BAD)/good.log)"; exit 1; }
+	@echo "liberty check selftest: checking the copies with ts_done scaled by 1.05"
+	@if $(VIEWS_CHECK_SLOW_RUN) RUN_LOG_NAME_STEM=liberty_check_bad FLOW_STAGE=liberty_check_bad \
 		LIBERTY_CHECK_LIB=$(abspath $(VIEWS_CHECK_BAD))/neuron_engine_slow.lib \
-		LIBERTY_CHECK_TOLERANCE=$(VIEWS_CHECK_SELFTEST_TOLERANCE) \
+		LIBERTY_CHECK_EARLY_LIB=$(abspath $(VIEWS_CHECK_BAD))/neuron_engine_slow_early.lib \
 		LIBERTY_CHECK_REPORT=$(abspath $(VIEWS_CHECK_BAD))/check.rpt > $(VIEWS_CHECK_BAD)/check.log 2>&1; then \
 		echo "liberty check selftest: passed with ts_done scaled by 1.05, so the check is broken"; exit 1; \
-	elif grep -Eq "FLW-0153.*ts_done (max|min)" $(VIEWS_CHECK_BAD)/check.log; then \
-		echo "liberty check selftest: the model as written passed at $(VIEWS_CHECK_SELFTEST_TOLERANCE) ps, and failed with ts_done scaled by 1.05, as it must"; \
+	elif grep -Eq "FLW-0153.*ts_done max" $(VIEWS_CHECK_BAD)/check.log && \
+		grep -Eq "FLW-0153.*ts_done min" $(VIEWS_CHECK_BAD)/check.log; then \
+		echo "liberty check selftest: the models as written passed, and failed on ts_done's max and min when scaled by 1.05, as they must"; \
 	else echo "liberty check selftest: failed for another reason ($(VIEWS_CHECK_BAD)/check.log)"; exit 1; fi
