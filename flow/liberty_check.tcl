@@ -14,8 +14,12 @@ set step $::env(LIBERTY_CHECK_STEP)
 set views $::env(LIBERTY_CHECK_VIEWS)
 set model_sdc $views/model_$corner.sdc
 set figures $::env(LIBERTY_CHECK_FIGURES)
-set inputs {rt_in_data[0] syn_data[0] syn_valid ts_start rst_n}
-set outputs {rt_out_data[0] rt_in_ready syn_ready ts_done}
+
+# Name every port but the clock, inputs apart from outputs
+proc list_ports { } {
+  set ::inputs [lmap port [get_ports [all_inputs -no_clocks]] { get_full_name $port }]
+  set ::outputs [lmap port [get_ports [all_outputs]] { get_full_name $port }]
+}
 
 # Pick the point of a path at a pin
 proc point_at { path_end pin_name } {
@@ -100,9 +104,10 @@ if { $step == "flat" } {
   set ::clock_tree_built 1
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
+  list_ports
 
   # Measure with the SDC's derates
-  note "$corner: timing the flat block"
+  note "$corner: timing the flat block at [llength $inputs] inputs and [llength $outputs] outputs"
   set derated [measure_ports]
 
   # Write the figures
@@ -217,13 +222,32 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 1.0 [get_cells block]
 set_timing_derate -cell_delay -late 1.0 [get_cells block]
 
-# Check that each port has an arc from clk in the model: a check arc to an
-# input, a clock-to-output arc to an output
+# Check the ports: every port of the wrapper is in the flat table, every
+# port timed flat is in the wrapper, and each has an arc from clk in the
+# model (a check arc to an input, a clock-to-output arc to an output)
+list_ports
 set missing {}
-foreach port [concat $inputs $outputs] {
-  set arcs [get_timing_edges -from [get_pins block/clk] -to [get_pins block/$port]]
-  if { ![llength $arcs] } {
+dict for {port kinds} $flat {
+  set timed 0
+  dict for {kind edges} $kinds {
+    dict for {rf found} $edges {
+      if { [lindex $found 0] != "-" } {
+        set timed 1
+      }
+    }
+  }
+  if { !$timed } {
+    continue
+  }
+  if { $port ni [concat $inputs $outputs] } {
     lappend missing $port
+  } elseif { ![llength [get_timing_edges -from [get_pins block/clk] -to [get_pins block/$port]]] } {
+    lappend missing $port
+  }
+}
+foreach port [concat $inputs $outputs] {
+  if { ![dict exists $flat $port] } {
+    utl::error FLW 154 "liberty check: $port of the model is not in $figures"
   }
 }
 
