@@ -1,7 +1,7 @@
 # Liberty model check of the hand-off views
 #
 # Included from the Makefile after flow/backend.mk, whose BACKEND_ORFS and
-# FORCE it uses. Until then: make -f Makefile -f flow/views_check.mk views-check
+# FORCE it uses
 
 # The build folder with 6_final.odb and views/, and the corners to check
 VIEWS_CHECK_BUILD   ?= build/flow
