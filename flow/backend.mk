@@ -132,7 +132,9 @@ views: $(VIEWS)/neuron_engine.gds $(VIEWS)/neuron_engine.lef $(VIEWS)/neuron_eng
 	$(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/neuron_engine_$(corner).lib \
 		$(VIEWS)/neuron_engine_$(corner)_early.lib $(VIEWS)/neuron_engine_$(corner).spef)
 
-# OpenSTA's model and the port times, then the models with the derates
+# OpenSTA's model and the port times, then the models with the derates.
+# Keep OpenSTA's model, which make would delete as an intermediate.
+.PRECIOUS: $(VIEWS)/model_%.lib
 $(VIEWS)/model_%.lib: $(BACKEND)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 	@mkdir -p $(@D)
 	$(call backend_stage,views.tcl,CORNERS=$* VIEWS_DIR=$(CURDIR)/$(VIEWS))
