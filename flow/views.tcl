@@ -120,27 +120,57 @@ unset_timing_derate
 note "$corner: timing the ports without derates"
 set bare [port_times]
 
+# Time the outputs again without derates at 20 fF, from a fresh reduction of
+# the SPEF. OpenSTA builds each clock-to-output table from the driver's own
+# table, which grows more slowly with the load than the routed net does (up
+# to 4.7 ps short at 20 fF at slow), so flow/views_liberty.py corrects the
+# slope of each table with this second point.
+set loads {}
+foreach port [get_ports [all_outputs]] {
+  dict set loads [get_full_name $port] [port_load [get_full_name $port]]
+}
+set_load 20 [all_outputs]
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
+note "$corner: timing the outputs without derates at 20 fF"
+set heavy {}
+set heavy_loads {}
+foreach port [get_ports [all_outputs]] {
+  set name [get_full_name $port]
+  dict set heavy_loads $name [port_load $name]
+  foreach kind {late early} {
+    foreach rf {rise fall} {
+      dict set heavy $name $kind $rf [port_time $name $kind $rf]
+    }
+  }
+}
+
 # Write the figures
 set table [open $views/model_$corner.tsv w]
-puts $table "# port\tkind\tedge\tderated\tbare\tload"
+puts $table "# port\tkind\tedge\tderated\tbare\tload\theavy_bare\theavy_load"
 dict for {port kinds} $derated {
   dict for {kind edges} $kinds {
     dict for {rf value} $edges {
       if { $value == "" } {
         continue
       }
-      set load [expr { $kind in {late early} ? [port_load $port] : "-" }]
-      puts $table "$port\t$kind\t$rf\t$value\t[dict get $bare $port $kind $rf]\t$load"
+      set line "$port\t$kind\t$rf\t$value\t[dict get $bare $port $kind $rf]"
+      if { $kind in {late early} } {
+        append line "\t[dict get $loads $port]\t[dict get $heavy $port $kind $rf]\t[dict get $heavy_loads $port]"
+      } else {
+        append line "\t-\t-\t-"
+      }
+      puts $table $line
     }
   }
 }
 close $table
 
-# Read the SPEF again before the model. The block has been timed with the
-# SDC's 5 fF set_load on the outputs (by the SDC's at_mean_arrival, too), and
-# OpenSTA keeps the parasitics it reduced then. write_timing_model sets the
-# loads aside, so without a fresh reduction its clock-to-output arcs would
-# carry the 5 fF already and the top would add it again, 14 ps at slow.
+# Read the SPEF again before the model. The block has been timed with loads
+# on the outputs (by the SDC's at_mean_arrival, too), and OpenSTA keeps the
+# parasitics it reduced then. write_timing_model sets the loads aside, so
+# without a fresh reduction its clock-to-output arcs would carry the last
+# load already and the top would add its own, 14 ps over at slow with the
+# SDC's 5 fF.
 read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   -cell_name $::env(DESIGN_NAME) $views/model_$corner.lib

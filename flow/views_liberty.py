@@ -14,14 +14,14 @@ parser.add_argument("late")
 parser.add_argument("early")
 args = parser.parse_args()
 
-# Read the figures: {(port, kind, edge): (derated, bare, load)}
+# Read the figures: {(port, kind, edge): (derated, bare, load, heavy bare, heavy load)}
 figures = {}
 with open(args.figures) as table:
     for line in table:
         if line.startswith("#") or not line.strip():
             continue
-        port, kind, edge, derated, bare, load = line.rstrip("\n").split("\t")
-        figures[port, kind, edge] = (float(derated), float(bare), None if load == "-" else float(load))
+        port, kind, edge, *values = line.rstrip("\n").split("\t")
+        figures[port, kind, edge] = tuple(None if value == "-" else float(value) for value in values)
 
 
 def interpolate(axis, values, x):
@@ -39,20 +39,23 @@ def numbers(text):
 
 def check_value(port, kind, edge, value):
     """Move a setup or hold margin by what the derates add at the port"""
-    derated, bare, _ = figures[port, kind, edge]
+    derated, bare = figures[port, kind, edge][:2]
     return value + (bare - derated if kind == "setup" else derated - bare)
 
 
 def output_table(port, side, edge, axis, values):
     """Pass the table through the derated arrival at the port's own load.
 
-    The load term of the table is scaled by the derate of the whole path,
-    which is the driver's own as long as every cell on the path has one
+    The slope of the table is corrected to the flat block's between the
+    port's own load and the heavy one, and scaled by the derate of the whole
+    path, which is the driver's own as long as every cell on the path has one
     derate."""
-    derated, bare, load = figures[port, side, edge]
+    derated, bare, load, heavy_bare, heavy_load = figures[port, side, edge]
     anchor = interpolate(axis, values, load)
     scale = derated / bare
-    return [derated + scale * (value - anchor) for value in values]
+    table_rise = interpolate(axis, values, heavy_load) - anchor
+    correction = (heavy_bare - bare - table_rise) / (heavy_load - load)
+    return [derated + scale * (value - anchor + correction * (x - load)) for x, value in zip(axis, values)]
 
 
 # Rewrite the tables, once for each model
