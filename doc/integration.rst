@@ -84,23 +84,48 @@ Views
 
 ``make views`` writes each view from the final database, each timing view in a session with one corner loaded:
 
-============================================ ===============================================================
-File in build/flow/views                     Content
-============================================ ===============================================================
-``neuron_engine.gds``                        Layout with fill, on the platform's layer map
-``neuron_engine.lef``                        Abstract: the die, every pin on its edge and layer, the M9 supply
-                                             pins, obstructions over the used layers
-``neuron_engine.v``                          Netlist with the scan chains and the clock tree
-``neuron_engine.def``                        Placed and routed DEF, for the bit-slice check after your ECOs
-``neuron_engine_slice_sites.tsv``            The scripted site of every bit-sliced flop
-``neuron_engine_{slow,typical,fast}.lib``    Timing model at SS, TT and FF, port timing from the flat analysis
-``neuron_engine_{slow,typical,fast}.spef``   Extracted parasitics (one set of extraction rules serves every
-                                             corner)
-``neuron_engine_func.sdc``,                  The constraints of each mode
+================================================== ============================================================
+File in build/flow/views                           Content
+================================================== ============================================================
+``neuron_engine.gds``                              Layout with fill, on the platform's layer map
+``neuron_engine.lef``                              Abstract: the die, every pin on its edge and layer, the M9
+                                                   supply pins, obstructions over the used layers
+``neuron_engine.v``                                Netlist with the scan chains and the clock tree
+``neuron_engine.def``                              Placed and routed DEF, for the bit-slice check after your ECOs
+``neuron_engine_slice_sites.tsv``                  The scripted site of every bit-sliced flop
+``neuron_engine_{slow,typical,fast}.lib``          Late timing model at SS, TT and FF: setup and hold of every
+                                                   input, the latest clock-to-output of every output
+``neuron_engine_{slow,typical,fast}_early.lib``    Early timing model: the same setup and hold, the earliest
+                                                   clock-to-output
+``neuron_engine_{slow,typical,fast}.spef``         Extracted parasitics (one set of extraction rules serves
+                                                   every corner)
+``neuron_engine_func.sdc``,                        The constraints of each mode
 ``neuron_engine_shift.sdc``
-============================================ ===============================================================
+================================================== ============================================================
 
 The SRAMs have a typical view only, which the constraints derate by 10% at every corner: every figure whose path passes through an SRAM is an estimate.
+
+Timing models at the top
+------------------------
+
+Read both models of a corner into that corner of your analysis, the late one for max delays and the early one for min delays::
+
+    read_liberty -corner slow -max build/flow/views/neuron_engine_slow.lib
+    read_liberty -corner slow -min build/flow/views/neuron_engine_slow_early.lib
+
+The fast and typical corners are read the same way.
+The models already carry the engine's own derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs), so the top must not derate the engine's arcs again.
+Set the cell derates of every engine instance to 1.0, and keep your own derates for the nets and cells between the tiles::
+
+    set engines [get_cells -hierarchical -filter "ref_name == neuron_engine"]
+    set_timing_derate -cell_delay -early 1.0 $engines
+    set_timing_derate -cell_delay -late 1.0 $engines
+
+Read this way, the models give the flat block's port timing at each corner, within 0.05 ps at the SDC's loads (5 fF on each output, no driver on the inputs).
+The clock-to-output tables follow the flat block between 5 and 20 fF on an output, and were within 1.8 ps of it at 40 fF at SS.
+The models hold single values for an ideal edge at ``clk`` and at each input, so a slow edge from your clock tree or drivers is not seen.
+With a BUFx4 driving ``clk`` and every input at SS, the models were up to 6.1 ps optimistic for setup at the inputs and 5.8 ps early at every output, so keep that much margin at the engine's ports until the models carry the slew.
+The run record Liberty models against the flat block gives these figures in full.
 
 Bit-slice check after your ECOs
 -------------------------------

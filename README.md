@@ -59,9 +59,9 @@ It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --o
 | `make finish`, `make gds` | Fill, extraction, the final database, DEF, netlist and SPEF, and the GDS |
 | `make density` | Cell density of each lane's band, register-file rows, densest 10 x 10 um window, SRAM channel and the rows above the band, after placement and after the tree |
 | `make ir-drop` | Static drop at the workload's activity with 2.5 mW for each SRAM, from sign-off's activity file (runs/ir-drop.rst) |
-| `make views-check`, `make views-check-selftest` | The Liberty views at SS and FF against flat timing of the final database, port by port (runs/liberty-check.rst) |
+| `make views-check`, `make views-check-selftest` | The late and early Liberty models at SS, TT and FF against flat timing of the final database, every port at both edges (Liberty models against the flat block) |
 | `make slice-check-def`, `make slice-check-def-selftest` | The bit-slice check on a delivered DEF and its sites file, and the same check failing on a copy with one flop moved 3 um |
-| `make views` | Hand-off views in build/flow/views: GDS, LEF, netlist, DEF with the bit-slice sites file, the SDC of each mode, and Liberty and SPEF at the slow, fast and typical corners, one corner a session |
+| `make views` | Hand-off views in build/flow/views: GDS, LEF, netlist, DEF with the bit-slice sites file, the SDC of each mode, and the late and early Liberty models and SPEF at the slow, fast and typical corners, one corner a session |
 | `make own-checks` | The project's own checks: floorplan, scan flush of the final netlist, four-state reset, routed clock tree at three corners, SLVT share and bit-slice sites |
 | `make signoff` | Everything to GDS, the views, the whole sign-off run with `--record`, then the own checks; an own check that fails must stand in signoff/pending |
 | `make picture` | PNG of the placed and of the routed block |
@@ -93,8 +93,9 @@ The review of the changed floorplan (doc/design_review.rst, F1 to F12) left one 
 The flow's drop analysis at the workload's activity reads 2.12% and 1.88% (runs/ir-drop.rst); sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not.
 
 Open, hand-off and release 1.0: doc/integration.rst holds the integration notes with the first pass's figures; `make views` delivers the DEF and the bit-slice sites, and `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
-`make views-check` compares the Liberty views with flat timing port by port, and on the first pass's database it fails at SS and FF: the models leave out the SDC's derates (inputs about 20 ps off at SS) and take the minimum clock-to-output from the latest path (31 to 34 ps late at SS), which would hide hold at the top (runs/liberty-check.rst).
-Still open: Liberty views that match flat timing, the views from the final database, and release 1.0, which waits for closure.
+`make views` now delivers a late and an early Liberty model at each corner with the SDC's derates in them, and on the first pass's database `make views-check` passes at SS, TT and FF with every port within 0.05 ps of flat timing (Liberty models against the flat block).
+The top reads them with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
+Still open: the views from the final database, and release 1.0, which waits for closure.
 
 The design is not signed off. signoff/pending lists every miss of the first pass's whole run; the project's own checks all pass there.
 
