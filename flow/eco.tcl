@@ -129,11 +129,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 note "setup repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 unset_case_analysis [get_ports scan_en]
 
-# Repair hold with scan_en free
-set hold_margin 15
-if { [info exists ::env(HOLD_MARGIN_PS)] && $::env(HOLD_MARGIN_PS) != "" } {
-  set hold_margin $::env(HOLD_MARGIN_PS)
-}
+# Repair hold with scan_en free. On extracted wires the flow's hold slack
+# equalled sign-off's in the first pass (+4.7 ps both), so a margin of 2 ps
+# serves here, where the earlier stages keep 15 ps for the step from
+# estimates. At 15 ps the first pass's ECO added 302 hold buffers to a
+# block whose worst hold was +4.7 ps.
+set hold_margin 2
 set before [sta::network_leaf_instance_count]
 repair_timing -hold -hold_margin $hold_margin -verbose
 note "hold repair at a margin of $hold_margin ps: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
@@ -186,7 +187,46 @@ foreach inst $unchanged status $statuses {
 check_placement -verbose
 global_connect
 
-# Unroute each net whose pins changed, or whose cells moved or were resized
+# Find the cells that abut a new, resized or moved cell in its row. A new
+# neighbour can take a pin's last access point, and the router then stops
+# with DRT-1231 on a net that was not touched, so those nets are routed
+# again as well.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set margin [ord::microns_to_dbu 0.2]
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $places_before $name] && [dict get $places_before $name] == [cell_place $inst] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { ![dict exists $rows [$box yMin]] } {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if { $x1 >= [$box xMin] - $margin && $x0 <= [$box xMax] + $margin && $other != $inst } {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+
+# Unroute each net whose pins changed, whose cells moved or were resized,
+# or which reaches a neighbour of such a cell (clock nets excepted)
+set touched [dict create]
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK" } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+note "cells next to a changed cell: [dict size $neighbours], their nets: [dict size $touched]"
 set unrouted 0
 set new_nets 0
 foreach net [$block getNets] {
@@ -199,7 +239,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] }]
+  set changed [expr { [dict exists $touched $name] || ![dict exists $pins_before $name] \
+    || [dict get $pins_before $name] != [net_pins $net] }]
   foreach iterm [$net getITerms] {
     if { $changed } {
       break
@@ -266,7 +307,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
       note "DRT-1231 on $pin: unrouted [$net getName]"
     }
   }
-  if { $attempt >= 3 || !$unrouted_again } {
+  if { $attempt >= 4 || !$unrouted_again } {
     utl::error FLW 143 "eco: detailed_route failed ([llength $pins] pins without an\
       access point on nets being routed, first [lindex $pins 0]): $message"
   }
