@@ -200,6 +200,7 @@ Clocking, scan and power
 ------------------------
 
 The clock tree runs a trunk from the pin to the middle of the lanes, then balanced branches into each lane, with the SRAM clock pins on the register tree.
+The trunk and the branches above the clock gates are routed on M4 to M7 at double spacing and normal width, since double-width wires break the rectangle-only rule of M2 to M6 where they meet a via.
 Clock gates are placed per register-file word, per accumulator, per thread context and per pipeline stage, in one level only.
 The enable of each gate folds in every term, so that every gated branch sits at the same depth below the tree.
 Only the gates of reset flops have the lane reset in their enable: the register-file and accumulator gates stay closed during reset.
