@@ -36,6 +36,12 @@ note "extraction took [expr { [clock seconds] - $start }] s"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints again, so that the port budgets take the mean clock
+# arrival on extracted wires. Taken at load time, before the parasitics, it
+# was 14 ps early, and this stage read +10.0 ps on a port path that sign-off
+# read at -3.7 ps.
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Note the slew, load and fanout violators, counted from their report.

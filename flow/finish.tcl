@@ -62,6 +62,12 @@ write_spef $out/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/6_final.spef
 }
+
+# Read the constraints again, so that the port budgets take the mean clock
+# arrival on extracted wires. Taken at load time, before the parasitics, it
+# was 14 ps early, and this stage read +10.0 ps on a port path that sign-off
+# read at -3.7 ps.
+read_constraints
 set_propagated_clock [all_clocks]
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
