@@ -5,8 +5,8 @@ These notes are for placing the neuron engine 128 times in the core mesh.
 The engine is one flat hard block in ASAP7, 203.472 x 103.680 um, with one clock, one supply pair and no analog content.
 Ports, packets and the outcome of every request are in the interface document (Neuron engine interface); the floorplan and clocking are in the plan (Neuron engine plan, sections Floorplan and Clocking, scan and power).
 
-The design is not signed off yet: the figures below come from the first full pass (runs/first-full-pass.rst, commit 64b61c9, repeated by ``make signoff`` on aa2babd), whose route still has router markers, shorts and DRC errors.
-They change with the second pass (runs/closure-pass.rst), whose full run has not been made.
+The design is not signed off yet: the figures below come from the second pass's full run on commit 1f02fba (runs/closure-pass.rst), whose route passes routing, DRC and LVS in sign-off and misses setup by 3.7 ps on two paths from ``rt_out_ready`` at SS.
+The power and drop figures are still the first full pass's, and the Liberty models were last compared with flat timing on the first full pass's database.
 
 Outline and pins
 ----------------
@@ -33,17 +33,17 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner and drives one tree with a trunk to the middle of the lanes and balanced branches into each lane, the SRAMs' clock pins included.
-Insertion and skew of the routed tree, extracted, from the clock check of the first full pass (``make final-clock``):
+Insertion and skew of the routed tree, extracted, from the clock check of the second pass's full run (``make final-clock``):
 
 ======== ================ ============ ================================
 Corner   Insertion, worst Skew         Port registers from the mean
 ======== ================ ============ ================================
-SS       324.7 ps         64.7 ps      19.8 ps
-TT       250.4 ps         50.7 ps      15.7 ps
-FF       210.4 ps         44.1 ps      13.6 ps
+SS       319.3 ps         53.7 ps      24.0 ps
+TT       251.5 ps         48.2 ps      25.4 ps
+FF       215.8 ps         46.8 ps      27.2 ps
 ======== ================ ============ ================================
 
-The port budgets count from the mean arrival at the engine's registers (297.9 ps at SS, 228.2 ps at TT, 190.2 ps at FF), so the router and synapse tiles balance their own launch and capture clocks to that mean.
+The port budgets count from the mean arrival at the engine's registers (294.7 ps at SS, 226.1 ps at TT, 188.5 ps at FF), so the router and synapse tiles balance their own launch and capture clocks to that mean.
 The Liberty views carry the port timing that follows from it at each corner.
 
 Port budgets
@@ -68,7 +68,7 @@ Reset and scan
 ``rst_n`` is synchronous and active low, at least two cycles wide, and must reach every copy with the router and synapse partitions that face it (Neuron engine interface, Reset).
 No flop has an asynchronous reset.
 
-Full scan uses eight chains, each from its ``scan_in`` to its ``scan_out`` pin on the west edge, 1,441 to 1,472 flops long in the first full pass.
+Full scan uses eight chains, each from its ``scan_in`` to its ``scan_out`` pin on the west edge, 1,440 to 1,481 flops long in the second pass's full run.
 ``scan_en`` selects the scan inputs and opens every clock gate; hold it low in ``func`` and high in ``shift``, where the clock runs at 100 MHz.
 No path from ``scan_en`` is timed in either mode, so it must settle before the first shift or capture edge after it changes.
 The scan flops are SDFHx1 with only a QN output, so every chain inverts between flops; ``make scan-flush`` flushes each chain of the final netlist with that inversion.

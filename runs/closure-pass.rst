@@ -139,13 +139,75 @@ G1 moved 31% of M2's demand and 17% of M3's up to M4 and M5, with 579,104 um of 
 Before repair, setup at SS was +29.4 ps (X2 +34.3 ps) and hold at FF -9.7 ps (X2 -1.5 ps); after repair, +27.8 ps and +14.7 ps with 31 cells for slew and load and 155 hold buffers.
 Main takes these adjustments from commit b1614a1 on.
 
+Closing run: the tail and the ECO
+----------------------------------
+
+``make signoff`` ran from a clean clone of main at b1614a1 (G1's adjustments, router capped at ``ROUTE_END_ITER`` = 12) with an empty build folder, at 8 threads.
+Its checkout was moved to 1c8166c and then to 1f02fba while the router ran, before the ECO stage began; those commits change ``flow/eco.tcl`` only, and make redoes a stage whose inputs' content changed, so the run is that of 1f02fba.
+Up to the tree it equalled X2 with G1's global route (54,545 cells after the tree, the same global-route demand on every layer): leaving the paths from ``scan_en`` untimed and holding ``scan_en`` low gave the same placement.
+Pin access took about 20 minutes, and the router 2 hours 23 minutes in all:
+
+============ ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+Iteration    0        1        2        3        4        5        6        7        8        9        10       11       12
+============ ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+Markers      23,110   5,336    4,784    515      197      156      138      127      124      112      97       84       84
+============ ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+The reports after each iteration located the tail.
+After iteration 3, 199 of the 515 markers were rectangle-only markers, 172 of them on clock nets; after iteration 10, 93 of 97; at the end, 81 of 84, on M4 (51), M5 (24), M2 (3) and M6 (3), with 3 spacing markers on M4.
+Every one lay on the 25 trunk nets that ``flow/global_route.tcl`` gives double width and spacing (``clock_trunk``), for example::
+
+  violation type: Rect Only
+        srcs: net:delaynet_22_clk
+  net4853 sig CLOCK ndr clock_trunk pins 3 driver wire4854 BUFx12f_ASAP7_75t_L
+
+A double-width wire and the via that lands on it make a shape that is not a rectangle, which M2 to M6 forbid, so the router could not clear them in any iteration.
+The ECO (``flow/eco.tcl``) therefore gives those 25 nets a rule of double spacing at normal width and routes them again, with the 5 cells that its repair added and the nets of their neighbours:
+
+============================================ ===================================
+ECO step                                     Result
+============================================ ===================================
+extracted, before repair                     no slew, load or fanout violator;
+                                             setup +51.7 ps (SS), hold -2.4 ps (FF)
+repair                                       2 cells for slew and load, 3 hold
+                                             buffers at a 2 ps margin
+nets routed                                  45 unrouted (25 of the trunk, 20 that
+                                             the new cells or their neighbours
+                                             reach) and 5 new
+router, iteration 0                          444 markers
+router, iteration 1                          0 markers
+stage                                        54 minutes, 20 of them pin access
+============================================ ===================================
+
+The finish stage then read setup +10.0 ps at SS and hold +3.9 ps at FF on extracted wires (``6_final`` notes).
+
+Sign-off of the closing run gave SIGNOFF FAIL on its first pass over the build, and failed routing, drc, lvs and electrical only because signoff/pending still listed them (``nothing fails under the pending row ...: remove the row``).
+Its one real miss is setup in mode func at SS::
+
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.003719 ns (at least 0), rt_out_ready to u_spike_egress.rt_out_data[18]$_DFFE_PP_/D; 2 of 23983 endpoints miss, by 0.006853 ns in all
+
+The path leaves ``rt_out_ready`` 390 ps after the reference clock arrival (321.3 ps in sign-off's report), passes three hold buffers (about 35 ps each) and a buffer that drives 24 loads, and ends at a port register of the egress.
+The flow's final report read +10.0 ps at SS, so the ECO, which repairs only what it sees, left the path alone.
+The ECO and the finish stage read the constraints when they load the database, before the extracted parasitics, so the port budgets' mean clock arrival was taken without the tree's wires.
+A one-off OpenROAD script on the final database (the flow's ``load_stage``, 4 threads, not committed) read the path at +9.99 ps that way and at -3.95 ps after reading the constraints again once the parasitics were in, with the input's reference arrival at 321.5 ps::
+
+  PROBE constraints read again after the parasitics:
+  u_spike_egress.rt_out_data[18]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1326.79 1330.74   -3.95 (VIOLATED)
+
+Both stages now read the constraints again after ``read_spef``; that change has not had a full run.
+With the four stale rows dropped and the miss listed (commit e4527bb), sign-off ran again on the same build, and ``make own-checks`` passed every own check.
+
+Trial G2 ran ``flow/global_route.tcl`` with the trunk rule at double spacing and normal width from the start, on the closing run's tree at 4 threads: setup +23.7 ps and hold +14.9 ps after repair (201 hold buffers), with the same demand on every layer as G1 to within 0.1%.
+Its router had 22,710 markers after iteration 0 (23,110 with double width) and was stopped in iteration 1 to free the cores for CI, so whether the route converges without the ECO was not seen.
+
 Conclusions
 -----------
 
 Room in the band is the cause that moves the router: at 54% after placement the first iterations clear 97% of what the first pass left, against none of the trials A to E.
-The tail is the second problem, and its markers have not been located.
-The next run is the full ``make signoff`` from a clean checkout of main, whose global placement differs from X2's in one respect (it leaves the paths from ``scan_en`` untimed instead of holding ``scan_en`` low, so the placer's own buffering now reaches that net); its per-iteration reports show where the tail lies.
-The ECO stage has not yet run on a converged route.
+The tail was the clock trunk's double-width rule, and the ECO's reroute at normal width cleared it; routing, DRC, LVS and the electrical limits pass in sign-off on the closing run.
+The router still takes 2 hours 23 minutes, against the 90-minute aim, and most of it goes to iterations 0 to 3 over the register-file rows.
+Next: give the trunk the normal-width rule at global route (G2, not yet routed to its end), source the constraints again after the ECO reads its parasitics and repair the setup miss there, and measure the margins again against the first pass's +24.8 ps setup and +4.7 ps hold.
 
 The clock check on X2's tree (``flow/clock_check.tcl``, one corner a session, placement parasitics) passed at both corners it ran:
 
@@ -157,5 +219,7 @@ FF       216.5 ps               38.5 ps                19.4 ps
 ======== ====================== ====================== ===================================
 
 The first pass's figures after the tree are in parentheses.
+On the closing run's final database, extracted, the own clock check read 319.3, 251.5 and 215.8 ps of insertion, 53.7, 48.2 and 46.8 ps of skew and port registers within 24.0, 25.4 and 27.2 ps of the mean at SS, TT and FF.
 
-Not run: ``make signoff`` on this pass, sign-off on any X2 database, the ECO on X2, the clock check on X1 and at TT, and the clock check on an extracted X2 route.
+Not run: sign-off on any X1 or X2 database, the ECO on X2, the clock check on X1, G2's route to its end, and a repeat of the closing run from one commit without the mid-run moves of its checkout.
+The ECO's check of its own result after the reroute uses global-route parasitics, on which it read hold -25.4 ps; the finish stage's extracted figures (+3.9 ps) and sign-off's are the measure, and that note is misleading as it stands.

@@ -14,3 +14,5 @@ trial-e-rf-spread,aa2babd with flow edits,detailed route (iteration 0),14.1,0.0,
 closure-x1-contexts-free,97c9cc1 with flow edits,detailed route (stopped at 60% of iteration 0),8.5,0.0,15.0,0,11723,54494,19788,"thread contexts not scripted, repair at global route, per-layer global-route capacity, setup repair with scan_en low; 8 threads; band 69.7% after placement and 77.5% after the tree (lane 0); wirelength 550154 um; markers 5858 at 30% and 11723 at 60% of iteration 0 against 10252 and 23000; stopped for X2; cells at global route incl. taps"
 closure-x2-band-cap,97c9cc1 with flow edits,detailed route (iteration 18 running when recorded),31.1,0.0,15.0,0,234,54730,19788,"X1 with each band capped at 50% in global placement and no path from scan_en timed; 4 threads to global route, 8 for the router; band 54.0% after placement and 59.9% after the tree (lane 0); wirelength 575807 um; router markers 25211, 6446, 5484, 742, 303, 240, 194, 173, 143, 134, 125, 122, 122, 119, 113, 106, 105, 234 after iterations 0 to 17 (2 h 28 min with pin access to iteration 11); clock at SS after the tree 332.5 ps insertion, 52.8 ps skew; timing figures at global route; main 6a62ccd's flow to global route, but for the thread count and its global placement, which held scan_en low where main leaves the paths from scan_en untimed"
 closure-g1-layer-adjust,2080630 with flow edits,global route,27.8,0.0,14.7,0,,54731,19788,"X2's tree with global-route adjustments of 0.65 on M2, 0.55 on M3 and 0.15 on M4 to M7; 4 threads; M2 demand 148213 to 102947 and M3 239952 to 199879, M4 170101 to 211020 and M5 115665 to 151149; wirelength 579104 um against 575807; no overflow after 3 extra iterations; adopted in b1614a1"
+closure-signoff-1f02fba,1f02fba,sign-off (full run),-3.7,-6.9,3.9,0,0,52045,19788,"make signoff from a clean clone (started on b1614a1, checkout moved to 1f02fba before the ECO); 8 threads; router 23110, 5336, 4784, 515, 197, 156, 138, 127, 124, 112, 97, 84, 84 after iterations 0 to 12 (2 h 23 min), 81 of the last 84 rectangle-only markers on the double-width clock trunk; ECO: 5 cells, trunk routed again at normal width, 444 then 0 markers; setup miss on 2 endpoints from rt_out_ready; cells exclude taps and SRAMs"
+closure-g2-trunk-normal-width,da12863 with flow edits,detailed route (stopped in iteration 1),23.7,0.0,14.9,0,22710,54777,19788,"closing run's tree with the clock trunk at double spacing and normal width from global route; 4 threads; 201 hold buffers at global route; 22710 markers after iteration 0 against 23110; stopped to free cores for CI; timing figures at global route"

@@ -6,38 +6,36 @@ It is written in SystemVerilog and hardened flat in ASAP7 at 900 MHz, with six S
 
 ![Routed neuron engine](runs/layout.png)
 
-The routed block from `make picture` on commit 64b61c9: the six SRAMs in grey along the south edge, bit-sliced flops in red, other flops in blue, clock gates in green and other cells in light grey.
+The routed block from `make signoff` on commit 1f02fba: the six SRAMs in grey along the south edge, bit-sliced flops in red, other flops in blue, clock gates in green and other cells in light grey.
 
-The design is **not signed off**. The first full pass reached GDS with the router stopped after its first iteration, so the layout still has router markers, shorts and DRC errors, and signoff/pending lists every miss of the whole sign-off run.
-The second pass (runs/closure-pass.rst) gives the bit-slice band room and routes without the iteration limit; its full run from a clean checkout has not been made yet, so every figure below is still the first pass's.
+The design is **not signed off**. The second pass's full run routes clean: routing, DRC, LVS and the electrical limits pass in sign-off, with the clock trunk routed again at normal width by the post-route ECO. One miss is left: setup in mode func at SS misses by 3.7 ps on 2 of 23,983 endpoints, on paths from `rt_out_ready`, and it stands in signoff/pending (runs/closure-pass.rst).
 
 ## Targets and results
 
-Figures come from the first full pass on commit 64b61c9 (runs/first-full-pass.rst): the flow from an empty build folder by `make global-route` and `make signoff`, with `signoff run signoff/neuron_engine.toml --record`, `make views` and `make own-checks` started side by side once the GDS was written. The bench, coverage and mutant figures come from that sign-off run, and its figures are in runs/signoff.csv.
-`make signoff` then ran in one piece from a clean checkout of commit aa2babd, whose flow is that of 64b61c9, in 2 hours 42 minutes, and repeated every figure below exactly (runs/make-signoff.rst).
+Figures come from `make signoff` on a clean clone of commit 1f02fba with an empty build folder, at 8 threads (runs/closure-pass.rst). The run started on b1614a1 and its checkout moved to 1c8166c and then 1f02fba while the detailed route ran, before the ECO stage; those commits change only `flow/eco.tcl`, and make redoes a stage whose inputs' content changed. Its sign-off run gave SIGNOFF FAIL only because signoff/pending still listed routing, DRC, LVS and slew rows that now pass. With those rows dropped (commit e4527bb), `signoff run signoff/neuron_engine.toml --record` ran again on the same build and `make own-checks` ran beside it; the figures below are from those runs, and sign-off's are in runs/signoff.csv.
 
 | Target | Specification | Measured | Stage |
 | --- | --- | --- | --- |
-| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup +24.8 ps, met in both modes at every corner (sign-off); +14.8 ps at SS in the flow | routed, extracted |
-| Hold at SS and FF | no negative slack | hold +4.7 ps, met at every corner (sign-off and the flow) | routed, extracted |
-| Placed cells | about 50,000 | 50,484, plus 2,685 taps and end caps and 6 SRAMs | routed |
+| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup -3.7 ps in mode func at SS on 2 of 23,983 endpoints (from `rt_out_ready`, listed in signoff/pending), met in mode shift and at the other corners (sign-off); +10.0 ps at SS in the flow's final report | routed, extracted |
+| Hold at SS and FF | no negative slack | hold +3.9 ps, met at every corner (sign-off and the flow) | routed, extracted |
+| Placed cells | about 50,000 | 52,045, plus 2,685 taps and end caps and 6 SRAMs | routed |
 | Lanes | 2 to 4, planned 3 | 3 | synthesis |
 | Timestep of a 20-microword model | at most 5,200 cycles | 5,141 cycles | RTL bench |
 | Outline | 2:1, long side east-west | core 199.152 x 99.360 um, die 203.472 x 103.680 um (21,096 um2) | floorplan, fixed at RTL freeze |
-| Starting utilization | 54% | 53.6% (60.9% after routing) | floorplan |
-| Clock insertion | at most 350 ps | 324.7 ps slow, 250.4 ps typical, 210.4 ps fast | routed, extracted |
-| Clock skew | at most 80 ps | 64.7 ps slow, 50.7 ps typical, 44.1 ps fast | routed, extracted |
-| Port registers from the mean | within 55 ps | 19.8 ps | routed, extracted |
-| SLVT share | at most 32% of cells | 9.5% | routed |
-| Bit-slice sites | within 2 um | 0.000 um for 8,766 flops | routed |
-| Scan | eight chains, full scan | 8 chains of 1,441 to 1,472 flops, all flushed on the final netlist | routed |
-| Routing | no overflow, no marker, signals on M1 to M7 | no overflow at global route; 40,766 router markers and 8,041 shorts after one iteration; no signal above M7 | detailed route, one iteration |
-| Electrical | slew, capacitance and fanout limits | 196 pins over the 320-ps slew limit at SS, among them configuration write data and `scan_en` branches into the register-file clock gates | routed, extracted |
-| Static IR drop | within 3% per rail | 1.76% (12.3 mV) over the M9 pins, workload activity | routed, extracted |
-| DRC, LVS | no marker, no short | 1,810 markers in 23 rules (47 of 231 windows); 1,257 shorted groups | routed |
-| Coverage | 90% of lines and branches | 100% and 100% | RTL bench |
+| Starting utilization | 54% | 53.6% (61.7% after routing) | floorplan |
+| Clock insertion | at most 350 ps | 319.3 ps slow, 251.5 ps typical, 215.8 ps fast | routed, extracted |
+| Clock skew | at most 80 ps | 53.7 ps slow, 48.2 ps typical, 46.8 ps fast | routed, extracted |
+| Port registers from the mean | within 55 ps | 24.0 ps slow, 25.4 ps typical, 27.2 ps fast | routed, extracted |
+| SLVT share | at most 32% of cells | 9.2% (4,769 of 52,045) | routed |
+| Bit-slice sites | within 2 um | 0.000 um for 7,110 flops after every stage | routed |
+| Scan | eight chains, full scan | 8 chains of 1,440 to 1,481 flops, all flushed on the final netlist | routed |
+| Routing | no overflow, no marker, signals on M1 to M7 | no overflow at global route; 84 router markers after 12 iterations, all but 3 on the clock trunk's double-width wires; 0 after the ECO routed the trunk again at normal width; passes in sign-off | detailed route and ECO |
+| Electrical | slew, capacitance and fanout limits | passes in sign-off; no violator on the ECO's extracted wires | routed, extracted |
+| Static IR drop | within 3% per rail | 1.80% (12.6 mV) on VDD and 1.59% on VSS over the M9 pins, workload activity | routed, extracted |
+| DRC, LVS | no marker, no short | both pass in sign-off | routed |
+| Coverage | 90% of lines and branches | 100% (572 of 572) and 100% (236 of 236) | RTL bench |
 | Mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control | RTL bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in the run of `make signoff` on aa2babd: 24 checks passed; routing, drc, lvs and electrical failed and are open, each listed in signoff/pending (on 64b61c9, before they were listed: SIGNOFF FAIL) | whole run |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, slack open with its one row in signoff/pending (the first pass over the build gave SIGNOFF FAIL, on four stale rows of signoff/pending and that miss) | whole run |
 
 ## Using the repository
 
@@ -45,7 +43,7 @@ The test command, which CI runs from a clean checkout:
 
     make -j 3 --output-sync=target ci
 
-On a clean clone of commit 81eb11e it took 25 minutes, on a machine that was also running a detailed route, against 35 to 38 before the bench and the flow ran side by side; global placement alone takes 13 to 16 of them.
+On a clean clone of commit 086da6a it took 24 minutes (27 on eb4ed31), on a machine that was also running the closing run, against 35 to 38 before the bench and the flow ran side by side; global placement alone takes 13 to 16 of them.
 It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --only lock,design,bench,coverage,mutants` (4 threads), the four-state reset test, the flow through global placement with its checks and their self-test (the floorplan check among them, 8 threads), and `signoff run --early` on the placed database; the bench and the flow run side by side.
 
 | Command | What it does |
@@ -55,7 +53,7 @@ It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --o
 | `make place` | Bit-slice placement, global placement, repair and detailed placement |
 | `make scan`, `make scan-flush` | Scan chains on the placed block, and the flush of every chain |
 | `make cts`, `make clock-check`, `make global-route` | Clock tree, its insertion and skew check at each corner, global route |
-| `make detail-route`, `make eco` | Detailed route to convergence, then the post-route ECO: repair on extracted parasitics and a route of the changed nets |
+| `make detail-route`, `make eco` | Detailed route (at most 13 iterations), then the post-route ECO: repair on extracted parasitics, the clock trunk at normal width, and a route of the changed nets |
 | `make finish`, `make gds` | Fill, extraction, the final database, DEF, netlist and SPEF, and the GDS |
 | `make density` | Cell density of each lane's band, register-file rows, densest 10 x 10 um window, SRAM channel and the rows above the band, after placement and after the tree |
 | `make ir-drop` | Static drop at the workload's activity with 2.5 mW for each SRAM, from sign-off's activity file (runs/ir-drop.rst) |
@@ -85,18 +83,20 @@ Closed: the trial netlist (specification, reference model, RTL at full size, tes
 
 RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), now also a goal of the locked limits.
 
-Open, closure (a converged route and SIGNOFF PASS): the second pass is on main but has not had its full run.
-The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans less capacity on M2 and M3 and repairs slew, load, setup and hold, the router runs without an iteration limit, and `flow/eco.tcl` repairs on extracted parasitics after it (runs/closure-pass.rst).
-On trial run X2 the band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 25,211 markers after its first iteration to 742 after its fourth and 122 after its twelfth, 2 hours 28 minutes after it started (the first pass still had 15,350 in its fourth); its tail had not ended when this was written, so its routed database and sign-off are not known, and the 90-minute aim is missed (runs/closure-pass.rst).
-The ECO stage was run only on the first pass's unconverged route, where its reroute stopped on pins without access points (DRT-1231) on nets that it had not touched; it has not yet run on a converged route.
+Open, closure (issue 9): the second pass's full run is made and routes clean, but one setup miss is left.
+The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after its twelfth, and `flow/eco.tcl` repairs on extracted parasitics and routes the clock trunk again at normal width (runs/closure-pass.rst).
+The band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 23,110 markers after its first iteration to 515 after its fourth and 84 after its thirteenth, in 2 hours 23 minutes at 8 threads, against the 90-minute aim.
+81 of those 84 were rectangle-only markers on the trunk's double-width wires; the ECO's reroute at double spacing and normal width left none.
+The miss: setup in mode func at SS, -3.7 ps on 2 endpoints behind `rt_out_ready` and three hold buffers. The ECO and the finish stage saw +10.0 ps there, so the ECO did not repair them: both took the port budgets' mean clock arrival when they read the constraints, before the extracted parasitics, 14 ps early. A probe on the final database that read the constraints again after the parasitics gave -3.95 ps on the worst endpoint, against sign-off's -3.72 ps. Both stages now read the constraints again after `read_spef` (commit e7ea27f); no full run has used that yet.
+Also open: global route does not yet give the trunk the normal-width rule itself (trial G2 was stopped after the router's first iteration), the ECO's own estimate after its reroute reads hold -25.4 ps on global-route parasitics and is not a measure, and setup (+10.0 ps in the flow) and hold (+3.9 ps) are below the first pass's margins of +24.8 and +4.7 ps.
 The review of the changed floorplan (doc/design_review.rst, F1 to F12) left one finding open: the control pipeline registers (thread, target, neuron, shift and take of each stage) have no scripted site, as in the first pass.
-The flow's drop analysis at the workload's activity reads 2.12% and 1.88% (runs/ir-drop.rst); sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not.
+The flow's drop analysis at the workload's activity reads 2.12% and 1.88% on the first pass (runs/ir-drop.rst); sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not.
 
-Open, hand-off and release 1.0: doc/integration.rst holds the integration notes with the first pass's figures; `make views` delivers the DEF and the bit-slice sites, and `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
+Open, hand-off and release 1.0 (issue 10): doc/integration.rst holds the integration notes with the first pass's figures; `make views` delivers the DEF and the bit-slice sites, and `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
 `make views` now delivers a late and an early Liberty model at each corner with the SDC's derates in them, and on the first pass's database `make views-check` passes at SS, TT and FF with every port within 0.05 ps of flat timing (Liberty models against the flat block).
 The top reads them with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
-Still open: the views from the final database, and release 1.0, which waits for closure.
+Still open: the views check on the closing run's database, the integration notes' figures from it, and release 1.0, since `signoff run --release` admits nothing open and the setup miss is listed.
 
-The design is not signed off. signoff/pending lists every miss of the first pass's whole run; the project's own checks all pass there.
+The design is not signed off. signoff/pending lists the one miss of the closing run; the project's own checks all pass there.
 
 Surviving mutants are listed in runs/trial-placement.rst with the reason each one changes nothing at the ports; the round-robin pointer's two mutants are now caught (runs/egress-fairness.rst).
