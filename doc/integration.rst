@@ -6,7 +6,7 @@ The engine is one flat hard block in ASAP7, 203.472 x 103.680 um, with one clock
 Ports, packets and the outcome of every request are in the interface document (Neuron engine interface); the floorplan and clocking are in the plan (Neuron engine plan, sections Floorplan and Clocking, scan and power).
 
 The design is not signed off yet: the figures below come from the second pass's full run on commit 1f02fba (runs/closure-pass.rst), whose route passes routing, DRC and LVS in sign-off and misses setup by 3.7 ps on two paths from ``rt_out_ready`` at SS.
-The power and drop figures are still the first full pass's, and the Liberty models were last compared with flat timing on the first full pass's database.
+The power and drop figures are still the first full pass's. The Liberty models of the full run match its flat timing at every port (``make views-check``).
 
 Outline and pins
 ----------------

@@ -198,6 +198,40 @@ A one-off OpenROAD script on the final database (the flow's ``load_stage``, 4 th
 Both stages now read the constraints again after ``read_spef``; that change has not had a full run.
 With the four stale rows dropped and the miss listed (commit e4527bb), sign-off ran again on the same build, and ``make own-checks`` passed every own check.
 
+Sign-off's worst slack on the closing run, in ps, both modes alike except setup in shift (over 5 ns):
+
+======== ================================ ================================================================
+Corner   Setup, func                      Hold
+======== ================================ ================================================================
+SS       -3.7 (``rt_out_ready`` to egress  +29.5 (``slot_q[1]`` to a thread's ``neuron_q[3]``/SI, lane 1)
+         ``rt_out_data[18]``)
+TT       +214.3 (same path)               +18.2 (same path)
+FF       +335.2 (same path)               +3.9 (spike entry in lane 2 to ``entry_q[1]``/SI in lane 0)
+======== ================================ ================================================================
+
+The global route's M2-M3 map of the closing run (``reports/congestion_map.txt``, usage over the adjusted capacity), the same as G1's::
+
+  M2-M3: usage over capacity in tenths (X for full), tiles of 5.7 um, north up
+   102.6 444444444444444444444444444444444444
+    96.9 788887778887788877778888888777788886
+    91.2 899889998888898899998988988999888886
+    85.5 899899999888888899998788889999988776
+    79.8 899999999978889999999787899999988886
+    74.1 898999999978889999999787899999988886
+    68.4 898999999978889999998787899999988896
+    62.7 899888989887778899898788888888878886
+    57.0 899988888887788888888888888888888886
+    51.3 899989999988889998999988889999989886
+    45.6 899889999988888999998888789999998886
+    39.9 898.8888988....8888888..8.888888...6
+    34.2 898..889988....8899988..9.899998...6
+    28.5 898..799988....8899988..9.789998...6
+    22.8 798..788888....8899988..9.788897...6
+    17.1 798..788887....7899978..9.789997...6
+    11.4 798..788887....7899978..9.799997...6
+     5.7 788..788887....7889978..9.799997...6
+     0.0 677.8788887..8.7888878..8.7877668..6
+
 Trial G2 ran ``flow/global_route.tcl`` with the trunk rule at double spacing and normal width from the start, on the closing run's tree at 4 threads: setup +23.7 ps and hold +14.9 ps after repair (201 hold buffers), with the same demand on every layer as G1 to within 0.1%.
 Its router had 22,710 markers after iteration 0 (23,110 with double width) and was stopped in iteration 1 to free the cores for CI, so whether the route converges without the ECO was not seen.
 

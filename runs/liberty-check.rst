@@ -195,6 +195,22 @@ The even shift of every output points at the clock pin.
 The model's arcs are single values taken with an ideal edge at ``clk``, and a real driver's slew changes the delay of the block's clock tree, which a table without a slew axis cannot carry.
 The models are therefore optimistic by up to 6 ps at SS for setup at the top when the clock arrives with a BUFx4's slew, and pessimistic by 3.5 ps for hold at the outputs.
 
+On the closing run's database
+-----------------------------
+
+``make views`` then ``make views-check`` ran whole in the closing run's build folder (runs/closure-pass.rst, commit 1f02fba's database, views rules of commit e4527bb), one corner a session, 8 threads for the views and 4 for the check.
+The check passed at all three corners::
+
+  liberty check at slow (neuron_engine_slow.lib, neuron_engine_slow_early.lib):
+  worst difference 0.0 ps, tolerance 2.0 ps
+  liberty check at fast (neuron_engine_fast.lib, neuron_engine_fast_early.lib):
+  worst difference 0.0 ps, tolerance 2.0 ps
+  liberty check at typical (neuron_engine_typical.lib, neuron_engine_typical_early.lib):
+  worst difference 0.0 ps, tolerance 2.0 ps
+
+At SS, for example, ``rt_in_data[0]`` needs 1138.5 ps (rise) for setup and 155.3 ps for hold, and ``rt_out_data[0]`` arrives at 458.1 ps at the latest and 393.1 ps at the earliest, in the model as in flat timing.
+The selftest, the driver run and the 40 fF run were not repeated on this database.
+
 What was not checked
 --------------------
 

@@ -84,7 +84,7 @@ Closed: the trial netlist (specification, reference model, RTL at full size, tes
 RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), now also a goal of the locked limits.
 
 Open, closure (issue 9): the second pass's full run is made and routes clean, but one setup miss is left.
-The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after its twelfth, and `flow/eco.tcl` repairs on extracted parasitics and routes the clock trunk again at normal width (runs/closure-pass.rst).
+The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics and routes the clock trunk again at normal width (runs/closure-pass.rst).
 The band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 23,110 markers after its first iteration to 515 after its fourth and 84 after its thirteenth, in 2 hours 23 minutes at 8 threads, against the 90-minute aim.
 81 of those 84 were rectangle-only markers on the trunk's double-width wires; the ECO's reroute at double spacing and normal width left none.
 The miss: setup in mode func at SS, -3.7 ps on 2 endpoints behind `rt_out_ready` and three hold buffers. The ECO and the finish stage saw +10.0 ps there, so the ECO did not repair them: both took the port budgets' mean clock arrival when they read the constraints, before the extracted parasitics, 14 ps early. A probe on the final database that read the constraints again after the parasitics gave -3.95 ps on the worst endpoint, against sign-off's -3.72 ps. Both stages now read the constraints again after `read_spef` (commit e7ea27f); no full run has used that yet.
@@ -92,10 +92,11 @@ Also open: global route does not yet give the trunk the normal-width rule itself
 The review of the changed floorplan (doc/design_review.rst, F1 to F12) left one finding open: the control pipeline registers (thread, target, neuron, shift and take of each stage) have no scripted site, as in the first pass.
 The flow's drop analysis at the workload's activity reads 2.12% and 1.88% on the first pass (runs/ir-drop.rst); sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not.
 
-Open, hand-off and release 1.0 (issue 10): doc/integration.rst holds the integration notes with the first pass's figures; `make views` delivers the DEF and the bit-slice sites, and `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
+Open, hand-off and release 1.0 (issue 10): doc/integration.rst holds the integration notes, with the clock and scan figures of the closing run and the power figures of the first pass; `make views` delivers the DEF and the bit-slice sites, and `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
 `make views` now delivers a late and an early Liberty model at each corner with the SDC's derates in them, and on the first pass's database `make views-check` passes at SS, TT and FF with every port within 0.05 ps of flat timing (Liberty models against the flat block).
 The top reads them with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
-Still open: the views check on the closing run's database, the integration notes' figures from it, and release 1.0, since `signoff run --release` admits nothing open and the setup miss is listed.
+On the closing run's database, `make views` and `make views-check` ran whole and the models matched flat timing at every port to 0.0 ps at SS, TT and FF, and `make slice-check-def` found all 7,110 bit-sliced flops of the delivered DEF at their sites (0.000 um).
+Still open: the power figures of the integration notes from the closing run, and release 1.0, since `signoff run --release` admits nothing open and the setup miss is listed; the release run was not made.
 
 The design is not signed off. signoff/pending lists the one miss of the closing run; the project's own checks all pass there.
 
