@@ -128,19 +128,28 @@ set before [sta::network_leaf_instance_count]
 repair_design -verbose
 note "repair_design: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 
-# Repair setup in func mode
+# Repair setup in func mode, to 25 ps above zero: the margin that the
+# first pass had at sign-off (+24.8 ps), which the closure issue keeps. On
+# the closing run's final database, with the constraints read after the
+# parasitics, 10 endpoints at SS were under 30 ps, all of them
+# u_spike_egress.rt_out_data bits behind rt_out_ready (worst -3.95 ps),
+# so this margin touches those paths only.
+set setup_margin 25
 set_case_analysis 0 [get_ports scan_en]
 set before [sta::network_leaf_instance_count]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-note "setup repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
+repair_timing -setup -setup_margin $setup_margin -verbose
+note "setup repair at a margin of $setup_margin ps: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold with scan_en free. On extracted wires the flow's hold slack
-# equalled sign-off's in the first pass (+4.7 ps both), so a margin of 2 ps
-# serves here, where the earlier stages keep 15 ps for the step from
-# estimates. At 15 ps the first pass's ECO added 302 hold buffers to a
-# block whose worst hold was +4.7 ps.
-set hold_margin 2
+# equalled sign-off's in the first pass (+4.7 ps both), so the earlier
+# stages' 15 ps for the step from estimates is not needed here: at 15 ps
+# the first pass's ECO added 302 hold buffers to a block whose worst hold
+# was +4.7 ps. The margin is 6 ps, since a block's hold read 4 to 6 ps
+# worse in flat timing of a top than alone (signoff help closing,
+# ASAP7 at 20,000 cells and more). At 2 ps the closing run ended at
+# +3.9 ps at FF, and its final database had 5 endpoints under 10 ps there.
+set hold_margin 6
 set before [sta::network_leaf_instance_count]
 repair_timing -hold -hold_margin $hold_margin -verbose
 note "hold repair at a margin of $hold_margin ps: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
