@@ -366,13 +366,9 @@ if { ![design_is_routed -verbose] } {
   utl::error FLW 144 "eco: some nets are not routed after the reroute"
 }
 
-# Report after the reroute on global route estimates, since extraction
-# waits for the finish stage
-estimate_parasitics -global_routing
-note "after the reroute, on global route estimates:"
-report_violators after
-report_both_modes
-
+# No timing after the reroute here: on global route estimates the closing
+# run read hold at -25.4 ps, where the finish stage read +3.9 ps on the
+# extracted wires. The finish stage extracts and reports.
 note "cells: [sta::network_leaf_instance_count], [expr { [sta::network_leaf_instance_count] - $count_before }] added;\
   nets rerouted: $rerouted; router markers: $markers"
 source [file dirname [info script]]/slice_check.tcl
