@@ -149,9 +149,13 @@ unset_case_analysis [get_ports scan_en]
 # worse in flat timing of a top than alone (signoff help closing,
 # ASAP7 at 20,000 cells and more). At 2 ps the closing run ended at
 # +3.9 ps at FF, and its final database had 5 endpoints under 10 ps there.
+# Hold repair backs out a buffer that takes the worst setup slack below
+# its setup margin, which is 0 unless given. A trial of this stage on the
+# closing run's routed database, without the setup margin here, took the
+# worst setup slack at SS from +36.6 ps to +0.2 ps with 21 hold buffers.
 set hold_margin 6
 set before [sta::network_leaf_instance_count]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 note "hold repair at a margin of $hold_margin ps: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 
 # Report after repair, as repair saw it
