@@ -235,6 +235,36 @@ The global route's M2-M3 map of the closing run (``reports/congestion_map.txt``,
 Trial G2 ran ``flow/global_route.tcl`` with the trunk rule at double spacing and normal width from the start, on the closing run's tree at 4 threads: setup +23.7 ps and hold +14.9 ps after repair (201 hold buffers), with the same demand on every layer as G1 to within 0.1%.
 Its router had 22,710 markers after iteration 0 (23,110 with double width) and was stopped in iteration 1 to free the cores for CI, so whether the route converges without the ECO was not seen.
 
+ECO trial on the closing run's routed database
+----------------------------------------------
+
+Before a second closing run, a one-off OpenROAD script (the flow's ``load_stage``, 4 threads, not committed) read the closing run's final database with its SPEF at every corner and the constraints read again after the parasitics.
+At SS in mode func, 10 endpoints had less than 30 ps of setup slack, all of them ``u_spike_egress.rt_out_data`` bits behind ``rt_out_ready`` (-3.95 ps to +15.6 ps); at FF with ``scan_en`` free, 5 endpoints had less than 10 ps of hold slack (+3.94 ps to +9.86 ps).
+So the ECO now repairs setup to 25 ps and hold to 6 ps above zero (commit d42a459): 25 ps is the first pass's sign-off margin (+24.8 ps) that the closure issue keeps, and 6 ps allows for a block's hold reading 4 to 6 ps worse in flat timing of a top than alone (``signoff help closing``, ASAP7 at 20,000 cells and more).
+
+``flow/eco.tcl`` of d42a459 then ran on a copy of the closing run's ``5_2_route.odb`` in a folder of its own, at 4 threads, beside the second closing run:
+
+============================================ ===================================
+ECO step                                     Result
+============================================ ===================================
+extracted, before repair, constraints read   no slew, load or fanout violator;
+again after the parasitics                   setup +36.6 ps (SS), hold +1.3 ps (FF)
+hold repair at 6 ps, setup margin 0          21 hold buffers; setup +0.2 ps,
+                                             hold +6.4 ps (trial stopped there)
+hold repair at 6 ps, setup margin 25 ps      22 hold buffers; setup +36.9 ps,
+(commit 19aa3ca)                             hold +6.1 ps
+nets routed                                  100 unrouted (25 of the trunk) and 24 new
+router, iterations 0 to 2                    554, 18 and 0 markers
+router                                       5,523 s at 4 threads
+============================================ ===================================
+
+Before repair, the hold-critical endpoints at FF were the write-data pins of lane 0's state SRAM (``wd_in[5]`` at +1.3 ps) and port registers of the egress (``rt_out_valid`` at +5.5 ps), and the setup-critical ones the ``rt_out_data`` bits (+36.6 ps).
+``repair_timing -hold`` checks each buffer against the hold deficit rather than its delay at SS, and backs it out only when the worst setup slack falls below ``-setup_margin``, 0 by default.
+Without that margin, the first try took setup from +36.6 ps to +0.2 ps: the path from ``rt_out_ready`` to the egress takes a hold buffer of about 35 ps at SS for a few ps at FF, as in the closing run, whose three such buffers made its -3.7 ps miss.
+With ``-setup_margin 25`` on the hold repair (commit 19aa3ca) the same step kept setup at +36.9 ps and reached +6.1 ps of hold.
+The stage then stopped at its own bit-slice check (``FLW-0070 slice check: .../slice_sites.tsv is missing``), because the trial's folder had no copy of the sites file, so it wrote no database and its timing on extracted wires after the reroute was not seen.
+The ECO's timing report after the reroute, on global-route estimates (hold -25.4 ps on the closing run against +3.9 ps extracted), is gone (commit 2aa9311); the finish stage's extracted figures are the stage's measure.
+
 Conclusions
 -----------
 
@@ -256,4 +286,4 @@ The first pass's figures after the tree are in parentheses.
 On the closing run's final database, extracted, the own clock check read 319.3, 251.5 and 215.8 ps of insertion, 53.7, 48.2 and 46.8 ps of skew and port registers within 24.0, 25.4 and 27.2 ps of the mean at SS, TT and FF.
 
 Not run: sign-off on any X1 or X2 database, the ECO on X2, the clock check on X1, G2's route to its end, and a repeat of the closing run from one commit without the mid-run moves of its checkout.
-The ECO's check of its own result after the reroute uses global-route parasitics, on which it read hold -25.4 ps; the finish stage's extracted figures (+3.9 ps) and sign-off's are the measure, and that note is misleading as it stands.
+The ECO's check of its own result after the reroute used global-route parasitics, on which it read hold -25.4 ps against the finish stage's +3.9 ps extracted; it was dropped in commit 2aa9311.
