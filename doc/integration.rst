@@ -5,8 +5,8 @@ These notes are for placing the neuron engine 128 times in the core mesh.
 The engine is one flat hard block in ASAP7, 203.472 x 103.680 um, with one clock, one supply pair and no analog content.
 Ports, packets and the outcome of every request are in the interface document (Neuron engine interface); the floorplan and clocking are in the plan (Neuron engine plan, sections Floorplan and Clocking, scan and power).
 
-The design is not signed off yet: the figures below come from the second pass's full run on commit 1f02fba (runs/closure-pass.rst), whose route passes routing, DRC and LVS in sign-off and misses setup by 3.7 ps on two paths from ``rt_out_ready`` at SS.
-The power and drop figures are still the first full pass's. The Liberty models of the full run match its flat timing at every port (``make views-check``).
+The figures below come from the second closing run, ``make signoff`` on commit 63a37be (runs/closure-pass.rst, Second closing run), which sign-off passes: setup +32.9 ps at SS and hold +8.8 ps at FF, routing, DRC, LVS, electrical and IR drop clean.
+Release 1.0 is that build (the README).
 
 Outline and pins
 ----------------
@@ -33,14 +33,14 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner and drives one tree with a trunk to the middle of the lanes and balanced branches into each lane, the SRAMs' clock pins included.
-Insertion and skew of the routed tree, extracted, from the clock check of the second pass's full run (``make final-clock``):
+Insertion and skew of the routed tree, extracted, from the clock check of the second closing run (``make final-clock``):
 
 ======== ================ ============ ================================
 Corner   Insertion, worst Skew         Port registers from the mean
 ======== ================ ============ ================================
 SS       319.3 ps         53.7 ps      24.0 ps
 TT       251.5 ps         48.2 ps      25.4 ps
-FF       215.8 ps         46.8 ps      27.2 ps
+FF       215.7 ps         46.7 ps      27.2 ps
 ======== ================ ============ ================================
 
 The port budgets count from the mean arrival at the engine's registers (294.7 ps at SS, 226.1 ps at TT, 188.5 ps at FF), so the router and synapse tiles balance their own launch and capture clocks to that mean.
@@ -68,7 +68,7 @@ Reset and scan
 ``rst_n`` is synchronous and active low, at least two cycles wide, and must reach every copy with the router and synapse partitions that face it (Neuron engine interface, Reset).
 No flop has an asynchronous reset.
 
-Full scan uses eight chains, each from its ``scan_in`` to its ``scan_out`` pin on the west edge, 1,440 to 1,481 flops long in the second pass's full run.
+Full scan uses eight chains, each from its ``scan_in`` to its ``scan_out`` pin on the west edge, 1,440 to 1,481 flops long in the second closing run.
 ``scan_en`` selects the scan inputs and opens every clock gate; hold it low in ``func`` and high in ``shift``, where the clock runs at 100 MHz.
 No path from ``scan_en`` is timed in either mode, so it must settle before the first shift or capture edge after it changes.
 The scan flops are SDFHx1 with only a QN output, so every chain inverts between flops; ``make scan-flush`` flushes each chain of the final netlist with that inversion.
@@ -76,8 +76,9 @@ The scan flops are SDFHx1 with only a QN output, so every chain inverts between 
 Power
 -----
 
-The block draws about 30 mW at the slow corner with the workload's activity and 2.5 mW for each SRAM, and its own grid drops 2.12% on ``VDD`` and 1.88% on ``VSS`` with the rails fed over the M9 pins (runs/ir-drop.rst, ``make ir-drop``).
-That leaves about 0.9 points of the specification's 3% for the chip's grid and bumps above the block.
+The block draws 30.2 mW at the slow corner with the workload's activity, before the SRAMs are set to 2.5 mW each, and its own grid drops 2.16% on ``VDD`` and 1.90% on ``VSS`` with the rails fed over the M9 pins, on the second closing run's database (runs/ir-drop.rst, On the second closing run; ``make ir-drop``).
+That leaves 0.84 points (5.3 mV) of the specification's 3% for the chip's grid and bumps above the block.
+Sign-off reads 47.6 mW at the typical corner with the workload, where each SRAM draws its model's power plus 2.5 mW, and a drop of 1.80% on ``VDD`` and 1.59% on ``VSS``.
 
 Views
 -----

@@ -212,7 +212,7 @@ Flops are mapped to DFFHQN and swapped for SDFH by script, and none has an async
 Signals route on M1 to M7.
 The grid has M1 and M2 rails and straps on M5, M6, M7, M8 and M9, with the supply pins on M9.
 The specification's 3% drop on each rail applies at the workload's activity, the one that sign-off's power check records from the workload bench on the final netlist, with each SRAM at 2.5 mW and the rails fed over the M9 pins.
-At that activity and at the slow corner (0.63 V), the grid of the first full pass drops 2.12% on VDD and 1.88% on VSS (``make ir-drop``, runs/ir-drop.rst), which leaves 0.9 points, or 5.6 mV, on the worse rail.
+At that activity and at the slow corner (0.63 V), the grid of the second closing run (commit 63a37be) drops 2.16% on VDD and 1.90% on VSS (``make ir-drop``, runs/ir-drop.rst), which leaves 0.84 points, or 5.3 mV, on the worse rail; the first full pass dropped 2.12% and 1.88%.
 The tool's default activity draws about three times the workload's power (101 against 30 mW) and gives 7.3 to 8.0%, so it is not the measure.
 The engine is one flat level, so the timing that the sign-off command reports is its flat timing, and no separate flat analysis is needed.
 

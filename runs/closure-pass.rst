@@ -265,13 +265,62 @@ With ``-setup_margin 25`` on the hold repair (commit 19aa3ca) the same step kept
 The stage then stopped at its own bit-slice check (``FLW-0070 slice check: .../slice_sites.tsv is missing``), because the trial's folder had no copy of the sites file, so it wrote no database and its timing on extracted wires after the reroute was not seen.
 The ECO's timing report after the reroute, on global-route estimates (hold -25.4 ps on the closing run against +3.9 ps extracted), is gone (commit 2aa9311); the finish stage's extracted figures are the stage's measure.
 
+Second closing run: sign-off passes
+-----------------------------------
+
+``make signoff`` ran from a clean clone of main at 9cfc17e with an empty build folder, at 8 threads, in 16,938 s (4 h 42 min).
+Its checkout was moved to 2aa9311 before the clock tree stage, to 19aa3ca before the ECO stage, and to 63a37be before the sign-off run; those commits change ``flow/eco.tcl``, signoff/pending and the run records only, each before the stage that reads it, and make redoes a stage whose inputs' content changed, so the run is that of 63a37be.
+Every stage up to the detailed route repeated the closing run exactly: synthesis 150 s, global placement 875 s, 54,545 cells after the tree, setup +27.8 ps and hold +14.7 ps after global route, 54,731 cells, and the router's markers 23,110, 5,336, 4,784, 515, 197, 156, 138, 127, 124, 112, 97, 84 and 84 over iterations 0 to 12 (7,304 s with pin access).
+The ECO equalled its trial on the closing run's routed database up to the reroute, and then wrote its database:
+
+============================================ ===================================
+ECO step                                     Result
+============================================ ===================================
+extracted, before repair                     no slew, load or fanout violator;
+                                             setup +36.6 ps (SS), hold +1.3 ps (FF)
+repair                                       2 cells for slew and load; 22 hold
+                                             buffers at a 6 ps margin with the
+                                             25 ps setup margin; setup +36.9 ps,
+                                             hold +6.1 ps
+nets routed                                  100 unrouted (25 of the trunk) and 24 new
+router, iterations 0 to 2                    554, 18 and 0 markers (3,024 s)
+stage                                        3,395 s
+============================================ ===================================
+
+The finish stage read setup +29.9 ps at SS and hold +8.8 ps at FF on extracted wires, with 52,064 placed cells (8,971.3 um2, 61.7% of the core).
+``signoff run signoff/neuron_engine.toml --record`` then gave::
+
+  PASS  slack        36 of 36 items passed, 507 s
+  SIGNOFF PASS neuron_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With runs/signoff.csv from that run, ``signoff run signoff/neuron_engine.toml --release`` on the same build (8 threads, 1,217 s) gave::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS neuron_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's worst slack, in ps, both modes alike except setup in shift (over 5 ns):
+
+======== ================================ ================================================================
+Corner   Setup, func                      Hold
+======== ================================ ================================================================
+SS       +32.9 (``rt_out_ready`` to        +29.4 (``slot_q[1]`` to a thread's ``neuron_q[3]``/SI, lane 1)
+         ``rt_out_data[18]``)
+TT       +235.5 (same path)               +18.2 (same path)
+FF       +336.3 (``rst_n`` to ``rst_n_q``) +8.8 (``cfg_wdata[37]`` to lane 0's state SRAM ``wd_in[37]``)
+======== ================================ ================================================================
+
+Both margins are above the first pass's (+24.8 ps setup, +4.7 ps hold).
+Every own check passed (``make own-checks``): the routed tree at SS, TT and FF had 319.3, 251.5 and 215.7 ps of insertion, 53.7, 48.2 and 46.7 ps of skew and port registers within 24.0, 25.4 and 27.2 ps of the mean; SLVT 9.2% (4,769 of 52,064 cells); 7,110 bit-sliced flops at 0.000 um from their sites; 8 chains of 1,440 to 1,481 flops flushed on the final netlist.
+Sign-off's other figures: IR drop 1.80% on VDD (12.6 mV) and 1.59% on VSS, 47.6 mW at TT with the workload, worst slew 306.6 ps at SS against 320 ps, clock slew 46.2 ps, coverage 100% of 572 lines and 236 branches, mutants 100% of 30 and 90% of 20 in control (runs/signoff.csv).
+
 Conclusions
 -----------
 
 Room in the band is the cause that moves the router: at 54% after placement the first iterations clear 97% of what the first pass left, against none of the trials A to E.
 The tail was the clock trunk's double-width rule, and the ECO's reroute at normal width cleared it; routing, DRC, LVS and the electrical limits pass in sign-off on the closing run.
-The router still takes 2 hours 23 minutes, against the 90-minute aim, and most of it goes to iterations 0 to 3 over the register-file rows.
-Next: give the trunk the normal-width rule at global route (G2, not yet routed to its end), source the constraints again after the ECO reads its parasitics and repair the setup miss there, and measure the margins again against the first pass's +24.8 ps setup and +4.7 ps hold.
+The setup miss came from the ECO's port budgets, taken before the extracted parasitics, and from hold buffers on the path from ``rt_out_ready``; with the constraints read again after the parasitics and the setup margin kept during hold repair, the second closing run signs off with +32.9 ps of setup and +8.8 ps of hold.
+The router still takes about 2 hours (7,304 s with pin access on the second closing run, 2 hours 23 minutes on the first, which shared the machine), against the 90-minute aim, and most of it goes to iterations 0 to 3 over the register-file rows; the ECO's reroute adds 50 minutes more.
+Open: the trunk's normal-width rule at global route (G2, not routed to its end), which would let the router end without the ECO's trunk reroute, and a route within the 90-minute aim.
 
 The clock check on X2's tree (``flow/clock_check.tcl``, one corner a session, placement parasitics) passed at both corners it ran:
 
@@ -285,5 +334,5 @@ FF       216.5 ps               38.5 ps                19.4 ps
 The first pass's figures after the tree are in parentheses.
 On the closing run's final database, extracted, the own clock check read 319.3, 251.5 and 215.8 ps of insertion, 53.7, 48.2 and 46.8 ps of skew and port registers within 24.0, 25.4 and 27.2 ps of the mean at SS, TT and FF.
 
-Not run: sign-off on any X1 or X2 database, the ECO on X2, the clock check on X1, G2's route to its end, and a repeat of the closing run from one commit without the mid-run moves of its checkout.
+Not run: sign-off on any X1 or X2 database, the ECO on X2, the clock check on X1, G2's route to its end, and a closing run from one commit without moves of its checkout during the run.
 The ECO's check of its own result after the reroute used global-route parasitics, on which it read hold -25.4 ps against the finish stage's +3.9 ps extracted; it was dropped in commit 2aa9311.

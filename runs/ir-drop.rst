@@ -93,3 +93,19 @@ No run with bump or pad sources: both analyses feed the rails over whole M9 stra
 No run at the fast corner, no current-density check, and sign-off's ir check was not rerun.
 The cause of the higher drop by the SRAMs at equal power was not found.
 The slow-corner SRAM figures come from their typical view.
+
+On the second closing run
+-------------------------
+
+``flow/ir_workload.tcl`` ran, as ``make ir-drop`` runs it (slow corner, 4 threads), on the second closing run's ``6_final.odb`` and ``6_final.spef`` (commit 63a37be, runs/closure-pass.rst), with the activity that its sign-off run wrote::
+
+  NOTE ir_workload_slow: activity set on 208539 of 208539 pins and inputs
+  NOTE ir_workload_slow: 6 SRAMs at 2.50 mW each in the drop analysis
+  NOTE ir_workload_slow: VDD: worst drop 13.6 mV (2.16% of 0.63 V) at (192.4, 23.3) um, g_lane\[2\].u_lane.u_state.u_macro
+  NOTE ir_workload_slow: VSS: worst drop 12.0 mV (1.90% of 0.63 V) at (144.6, 22.9) um, g_lane\[2\].u_lane.u_microcode.u_macro
+
+The block drew 30.2 mW at the slow corner before the SRAMs were set (sequential 5.33, combinational 4.14, clock 5.45, macro 15.3 mW, the last an estimate on the typical-only SRAM models).
+That leaves 0.84 points of the specification's 3%, or 5.3 mV, on the worse rail.
+Sign-off's ir check on the same database read 1.80% on VDD (12.6 mV) and 1.59% on VSS at the typical corner.
+The flow's own analysis in ``flow/finish.tcl``, with the default activity, read 7.00% and 7.55%.
+

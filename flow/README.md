@@ -92,7 +92,7 @@ A register that matches no flop in some lane stops the stage.
 | `4_cts.odb` | `cts.tcl` | clock tree with the SRAMs on the register tree, setup repair with `scan_en` held low, hold repair |
 | `5_1_grt.odb` | `global_route.tcl` | global route with less capacity planned on M2 and M3, then slew, load, setup and hold repair on its parasitics, the changed nets routed again, antennas |
 | `5_2_route.odb` | `detail_route.tcl` | detailed route, capped at `ROUTE_END_ITER` iterations, with the router's markers after every iteration in the reports and their counts in the notes |
-| `5_3_eco.odb` | `eco.tcl` | extraction in a session of its own, repair of slew, load, setup and hold (2 ps) on it, the new and resized cells placed with every other cell locked, the clock trunk given normal width, and only the changed nets, the nets of their neighbours and the trunk routed again, capped at `ECO_ROUTE_END_ITER` iterations |
+| `5_3_eco.odb` | `eco.tcl` | extraction in a session of its own, repair of slew, load, setup (to 25 ps) and hold (to 6 ps, keeping the 25-ps setup margin) on it, with the constraints read again after the parasitics, the new and resized cells placed with every other cell locked, the clock trunk given normal width, and only the changed nets, the nets of their neighbours and the trunk routed again, capped at `ECO_ROUTE_END_ITER` iterations |
 | `6_final.odb` | `finish.tcl` | fill, the final database, DEF, netlist and SPEF |
 
 No path from `scan_en` is timed in the flow (`setup.tcl`), since both sign-off modes hold it constant; repair still sizes its net for slew, load and fanout.
