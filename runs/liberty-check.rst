@@ -223,3 +223,16 @@ The transition tables and the ``min_clock_tree_path`` and ``max_clock_tree_path`
 The models are for mode func, and the shift mode has none.
 Only OpenROAD's OpenSTA read the models, and how another timer applies ``-min`` and ``-max`` libraries and instance derates was not tried.
 ``make views`` was not run as a whole: its Liberty, SPEF and LEF rules ran as described above, and the GDS, netlist and SDC files in the build folder are links to the views of the ``make signoff`` run.
+
+On the release build
+--------------------
+
+``make views-check slice-check-def`` ran on the second closing run's build (commit 63a37be, runs/closure-pass.rst) after its release run, in 361 s::
+
+  NOTE liberty_check_slow: slow: model within 2.0 ps of the flat block (worst 0.0 ps)
+  NOTE liberty_check_fast: fast: model within 2.0 ps of the flat block (worst 0.0 ps)
+  NOTE liberty_check_typical: typical: model within 2.0 ps of the flat block (worst 0.0 ps)
+  NOTE slice_check_def: slice check: 7110 flops, largest distance 0.000 um ()
+
+The slew at ``clk`` and at the inputs was not measured again on this build.
+
