@@ -46,7 +46,7 @@ The test command, which CI runs from a clean checkout:
 
     make -j 3 --output-sync=target ci
 
-On a clean clone of commit 63a37be it took 1,444 s (24 minutes) with an empty HOME, while the machine also ran that commit's sign-off; CI's own run of 9cfc17e passed in 1,240 s. Global placement alone takes 13 to 16 minutes of it, and the aim is 20 minutes.
+On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. The aim is 20 minutes; global placement takes 10 to 16 minutes of it, depending on the machine's load.
 It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --only lock,design,bench,coverage,mutants` (4 threads), the four-state reset test, the flow through global placement with its checks and their self-test (the floorplan check among them, 8 threads), and `signoff run --early` on the placed database; the bench and the flow run side by side.
 
 | Command | What it does |
@@ -97,7 +97,7 @@ The top reads the models with `read_liberty -max` and `-min` and sets the engine
 
 Open:
 - The router takes about 2 hours at 8 threads (7,304 s with pin access on the second closing run), against the aim of 90 minutes, and the ECO's reroute about 50 minutes more; `make signoff` takes 4 h 42 min. Global route does not yet give the trunk the normal-width rule itself (trial G2 was stopped after the router's first iteration).
-- CI takes 21 to 24 minutes, against the aim of 20.
+- CI's time depends on the machine's load: 16.5 minutes on a clean clone beside a 4-thread job, 24 minutes beside a sign-off run, against the aim of 20.
 - Review finding F2 (doc/design_review.rst): the control pipeline registers (thread, target, neuron, shift and take of each stage) have no scripted site.
 - The Liberty models hold single values for an ideal edge at `clk` and at each input: with a BUFx4 driving them at SS they were up to 6.1 ps optimistic on the first pass (Neuron engine integration notes, Timing models at the top). This was not measured again on the release build.
 - The SRAMs have a typical view only; every figure whose path passes through an SRAM is an estimate.
