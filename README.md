@@ -46,7 +46,7 @@ The test command, which CI runs from a clean checkout:
 
     make -j 3 --output-sync=target ci
 
-On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. The aim is 20 minutes; global placement takes 10 to 16 minutes of it, depending on the machine's load.
+On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. The aim is 20 minutes; global placement takes 9.6 to 16 minutes of it, depending on the machine's load.
 It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --only lock,design,bench,coverage,mutants` (4 threads), the four-state reset test, the flow through global placement with its checks and their self-test (the floorplan check among them, 8 threads), and `signoff run --early` on the placed database; the bench and the flow run side by side.
 
 | Command | What it does |
