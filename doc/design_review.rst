@@ -78,11 +78,10 @@ F1       Register-file bit i in column floor(40 i / 24)  high      Withdrawn: re
          the read and multiplier registers sits, and the
          slice check, which compares each flop with its
          own site only, cannot see it
-F2       Control pipeline registers (thread one-hot,     medium    Open. They were not scripted in the first pass     Not covered: listed as open in the README
-         target, neuron, shift and take of each stage,             either. The scripted words are the bit-sliced
-         171 flops in lane 0) have no scripted site                datapath, in which bit i has a meaning; scripting
-                                                                   the control bits a word a row would take the rows
-                                                                   that this pass frees
+F2       Control pipeline registers (thread one-hot,     medium    Scripted as control words of their stage, packed   The slice check after every stage of the run
+         target, neuron, shift and take of each stage,             and centred on the columns, with 10 rows taken     that first uses them, and
+         171 flops in lane 0) have no scripted site                from the FIFO band (review of the control words,   ``make slice-check-def`` on its DEF
+                                                                   below)
 F3       Nothing holds the thread contexts in the        medium    ``make density`` also measures the channel and     ``make density`` after placement and after the
          channel, so the placer may put them back in               the rows above the band; global placement caps     tree, in ``make signoff``
          the band                                                  the band at 50%
@@ -104,4 +103,57 @@ F10      The channel takes more logic beside the SRAM    low       None: the SRA
 F11      Free contexts add clock-gate changes to the     low       None: chains are stitched by location and          The scan flush of every chain
          chains                                                    flushed on the final netlist
 F12      The plan's flop-fill figures did not reproduce  low       Corrected to 30.6% and 38.5% of the column box     Not a run
+======== =============================================== ========= ================================================== ==============================================
+
+Review of the control words
+---------------------------
+
+Before the first full run with the control fields of the stage registers on scripted sites, the requirements and the changed floorplan section of the plan were read against ``flow/slice_place.tcl``, the release 1.0 build and a trial build of the change through global route (runs/route-time.rst, trial T1), hunting failing cases.
+The change it read packed each stage's control fields into words centred on the 40 columns, put 16 narrow words in the row right below the word above, padded the register file's multiplexer cells and extended the band's density cap over the FIFO rows.
+
+======== =============================================== ========= ================================================== ==============================================
+Finding  Failing case                                    Severity  Fix or reason for none                             Covered by
+======== =============================================== ========= ================================================== ==============================================
+G1       After the tree the densest 10 x 10 um window    high      The FIFO band gives up 10 rows (8.0 to 5.3 um),    ``make density`` after placement and after the
+         was 92.6, 91.4 and 89.9% in lanes 0 to 2,                 so the band has 183 rows for 96 words and only     tree
+         against 92.5, 89.0 and 88.5% on 1.0, and seven            8 pairs of narrow words share rows
+         register-file words had lost their free row
+G2       Six of the 16 words without a free row fell     medium    Covered by the fix of G1: pairs are chosen by      ``make density``
+         between stages 3 and 4, where one window held             their joint width, and no two 24-bit words share
+         22 word rows against 18 (flops alone 58.4%)
+G3       With the cap extended over the FIFO rows,       medium    The cap stays, since without it 725 multiplexer    ``make density``, router markers by region
+         these rows fell from 49% to 22 to 27% after               cells filled those rows on 1.0 and the router's
+         placement                                                 markers gathered there; the band gives up 10 of
+                                                                   the emptied rows
+G4       Three write-back flags of stage 6 and the       medium    Added to the stage 6 word and a stage 7 word       FLW-0156 (any stage register that is neither
+         valid, thread and finish of stage 7 (13 flops             (10 bits); the guard now takes a stage register    a datapath word nor a listed field), the slice
+         a lane) had no site, and the guard against                of any submodule and stage                         check
+         unlisted fields missed them
+G5       The row-sharing rule in the plan did not match  medium    Words that share rows are now the pairs narrowest  The notes of ``3_1_slice`` list the pairs
+         the script: 8 of 16 sharing words had 24                  together by RTL width, ties to the northmost,
+         flops, chosen by a tie-break the plan did not             and the plan states the rule
+         state
+G6       Sharing was ranked by the netlist's flop        low       Ranked by RTL width, so a changed merge moves no   Not a run
+         counts, so a changed merge moved other words              other word
+G7       Control flops far from their loads              low       None: the worst setup slack through a control      Setup at SS after route and ECO
+                                                                   flop was 287.4 ps after placement, and the write
+                                                                   decode path 622.7 ps
+G8       Setup after the tree fell to +1.3 ps (1.0:      medium    Hold repair after the tree and at global route     Setup after the tree, at global route and
+         +20.0 ps) and to -27.8 ps at global route                 keeps 25 ps of setup (``HOLD_SETUP_MARGIN_PS``).   sign-off
+         before repair; the worst path was                         The worst path went through two hold buffers on
+         ``rt_out_ready`` to the outbound flit                     the input
+         register
+G9       Stage clock gates' sinks spread                 low       None: the stage 2 to 6 gates' sink boxes shrank    The clock check after the tree and on the route
+                                                                   from 68.3 to 136.0 um to 42.8 to 56.4 um
+                                                                   (half-perimeter)
+G10      Scan chains cross the moved flops               low       None: 988 clock-gate changes against 1,207, and    The scan flush of every chain
+                                                                   22,133 um of chain wire against 22,571 um
+G11      The padding applies to all 7,411 OA33x2,        low       None in the flow; ``make density`` counts cell     Router markers by cell type
+         OAI22x1 and OA22x2 cells, not only the                    area without the padding, which the plan says
+         register file's 4,396
+G12      Plan and script text stale or wrong (87 words,  low       Corrected                                          Not a run
+         row count, the reason for centring, "equal
+         size" words)
+G13      A global placement left running from an         low       Runs are stopped by process group before a build   Not a run
+         earlier trial wrote into the trial's folder               folder is reused
 ======== =============================================== ========= ================================================== ==============================================

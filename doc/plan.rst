@@ -149,7 +149,36 @@ Each lane's two SRAMs sit on the south edge, flush with the core, with their pin
 The bit-sliced datapath sits above them, and the input FIFO at the top of the slab, under the synapse bus.
 The lane's control logic and the SRAM interface sit in the channel between the two SRAMs, which both face it with their pin edges.
 In each lane, bit i of every register-file word, accumulator and pipeline register sits in column i, at the pitch of the scan flop SDFHx1 (1.35 um), so that the swap to the scan flop moves nothing.
-Words are stacked north to south in stage order, spread evenly over the band's rows, about two rows a word, so that a free row lies between any two words for the logic that reads and writes them.
+Words are stacked north to south in stage order, two rows a word, so that a free row lies between most pairs of words for the logic that reads and writes them.
+The control fields of the stage registers (valid, thread, neuron, take, target, shift, round, branch, destination and the operation flags of stages 1 to 7) are scripted as words of their stage, as the table below gives.
+Each stage's fields are packed, in the order in which the RTL declares them, into as few words of at most 40 bits as hold them, with the widest word as narrow as it can be without splitting a field.
+Each control word is centred on the 40 columns.
+Its fields drive either a whole datapath word (the multiply-accumulate controls, shift, round and the write enables) or logic spread over the lane (the register-file write decode and the thread control), and from the centre no column is more than 27 um away.
+Bit positions follow the RTL, not the netlist, so a field that synthesis merges into an equal register (``s3_load_state``, ``s3_round`` and ``s4_round`` into take bits) leaves its column free, and the other sites do not move when such a merge changes.
+
+A lane holds 96 words on 183 rows, between the SRAMs' halo and a 5.3-um band at the top of the slab for the input FIFO, 8 rows short of two rows a word.
+The 8 pairs of neighbouring words that are narrowest together, counted by their widths in the RTL, sit in neighbouring rows, and a tie goes to the northmost pair.
+These are the control words of stages 1, 2, 6 and 7 with their neighbours, the two counters with the operand words above them, and the two stage 4 control words, so no two 24-bit words share a pair of rows.
+
+================ =========================================== ======================================
+Stage            Words, north to south                        Control words (bits, columns)
+================ =========================================== ======================================
+1                stage 1 control                              valid, thread (9, columns 15 to 23)
+2                fetched microword, fetch hold, stage 2       valid, thread (9, columns 15 to 23)
+                 control
+Register file    64 words of 24 bits                          none
+3                operands a and b, counter, two control       valid to take (32, 4 to 35); ALU
+                 words                                        subtract to finish (26, 7 to 32)
+4                multiplier operands, counter, accumulator    valid to ALU subtract (21, 9 to 29);
+                 read, partial sum and carry, two control     shift to finish (25, 7 to 31)
+                 words
+Accumulators     8 words of 40 bits                           none
+5                accumulated value, stage 5 control           valid to finish (31, 4 to 34)
+6                state hold, shifted value, stage 6 control   valid to finish, then the write-back
+                                                              flags (28, 6 to 33)
+7                next program counter, stage 7 control        valid, thread, finish (10, 15 to 24)
+================ =========================================== ======================================
+
 The thread contexts (pc, neuron, input, flags and counter of each of the eight threads) are not bit-sliced, since their words are read and written one thread at a time by the thread control and the SRAM interface: the placer puts them with that logic.
 
 Cell density
@@ -183,8 +212,9 @@ Die                       The core with a 2.16-um margin on every side for the p
 West strip                15 um, for the port registers and the shared units
 Lane slab                 (199.152 - 15) / 3 = 61.384 um, for 40 bit columns at 1.35 um (54 um), the tap
                           columns that the bit columns step over (0.756 um) and routing margin
-Bit columns               87 words a lane (register file, accumulators and stage registers) on 173 rows,
-                          above the SRAMs; the 40 thread-context words a lane are placed with the control logic
+Bit columns               95 words a lane (register file, accumulators, stage registers and their control
+                          fields) on 173 rows, above the SRAMs; the 40 thread-context words a lane are placed
+                          with the control logic
 Stage budget              1111 ps less 35 ps of setup uncertainty, about 37 ps of setup and 60 ps of clock-to-Q
                           leaves about 980 ps, or 930 ps of cell and wire delay under the 5% late derate. About
                           875 ps of logic a stage leaves the rest for clock skew and wire.

@@ -55,6 +55,10 @@ export SETUP_SLACK_MARGIN = 0
 # hold repair after the tree and at global route aims this far (ps) above
 # zero, for the step from estimated to extracted parasitics
 export HOLD_MARGIN_PS = 15
+# and leaves setup at least this far (ps) above zero. Without it, hold
+# buffers on rt_out_ready took setup after the tree from +91.3 to +1.3 ps
+# in a trial with the control words scripted (runs/route-time.rst).
+export HOLD_SETUP_MARGIN_PS = 25
 
 # Detailed route
 

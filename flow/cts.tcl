@@ -236,7 +236,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 note "setup repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 unset_case_analysis [get_ports scan_en]
 set before [sta::network_leaf_instance_count]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
 note "hold repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 
 detailed_placement

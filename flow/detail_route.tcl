@@ -28,10 +28,20 @@ detailed_route {*}$route_args \
   -verbose 1
 set log [utl::teeStringEnd]
 note "detailed_route took [expr { [clock seconds] - $start }] s"
+# Markers and time of each iteration: the router's run time line follows
+# each count of violations
 set iteration 0
-foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} $log] {
-  note "router markers after iteration $iteration: $count"
-  incr iteration
+set count ""
+foreach line [split $log \n] {
+  if { [regexp {Number of violations = (\d+)} $line -> count] } {
+    continue
+  }
+  if { $count != "" && [regexp {DRT-0267\].*elapsed time = (\d+):(\d+):(\d+)} $line -> hours minutes seconds] } {
+    scan "$hours $minutes $seconds" "%d %d %d" hours minutes seconds
+    note "router markers after iteration $iteration: $count, in [expr { 3600 * $hours + 60 * $minutes + $seconds }] s"
+    incr iteration
+    set count ""
+  }
 }
 
 # Count the router's remaining markers

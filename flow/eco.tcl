@@ -184,20 +184,8 @@ foreach inst [$block getInsts] {
 set removed [expr { [dict size $places_before] - [dict size $remaining] }]
 note "repair: $added cells added, $resized resized, $removed removed"
 
-# Find the clock trunk's nets at double width. Each joint of a wide wire
-# with a via breaks M2 to M5's rectangle-only rule, and these markers were
-# 93 of the 97 left after the detailed route's eleventh iteration, so the
-# trunk is routed again at the normal width and double spacing.
-set trunk_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" && [$rule getName] == "clock_trunk" } {
-    lappend trunk_nets $net
-  }
-}
-
 # Copy the input when repair changed nothing
-if { !$added && !$resized && !$removed && ![llength $trunk_nets] } {
+if { !$added && !$resized && !$removed } {
   file copy -force $input $out/5_3_eco.odb
   note "repair changed nothing: 5_3_eco.odb is a copy of 5_2_route.odb"
   note "wrote 5_3_eco.odb after [expr { [clock seconds] - $::stage_start }] s"
@@ -247,18 +235,8 @@ foreach inst [$block getInsts] {
 }
 
 # Unroute each net whose pins changed, whose cells moved or were resized,
-# or which reaches a neighbour of such a cell (clock nets excepted), and the
-# trunk's nets under their new rule
+# or which reaches a neighbour of such a cell (clock nets excepted)
 set touched [dict create]
-if { [llength $trunk_nets] } {
-  create_ndr -name clock_trunk_spacing -spacing { *2 }
-  set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
-  foreach net $trunk_nets {
-    $net setNonDefaultRule $spacing_rule
-    dict set touched [$net getName] 1
-  }
-  note "clock trunk: [llength $trunk_nets] nets to route again at normal width, double spacing"
-}
 dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -14,10 +14,13 @@ set options [list -density $::env(PLACE_DENSITY) -routability_driven]
 if { $::env(GPL_TIMING_DRIVEN) } {
   lappend options -timing_driven
 }
-# Cap the density of each lane's bit-slice band. Its flops stand on fixed
-# sites and fill about 30% of it, and a uniform target lets the logic round
-# them fill it to 70%, where the router fails. The caps go again before
-# legalisation, since the detailed placer takes any blockage as hard.
+# Cap the density of each lane's bit-slice band and of the FIFO rows above
+# it. The band's flops stand on fixed sites and fill about 30% of it, and a
+# uniform target lets the logic round them fill it to 70%, where the router
+# fails. With the cap on the band alone, 1.0 put 725 register-file
+# multiplexer cells in the FIFO rows, which held 56% against 44% in the
+# register file's logic rows. The caps go again before legalisation, since
+# the detailed placer takes any blockage as hard.
 set band_cap 50
 array set bands {}
 set sites [open $out/slice_sites.tsv]
@@ -38,7 +41,7 @@ set site [[lindex [$block getRows] 0] getSite]
 set caps {}
 foreach lane [lsort [array names bands]] {
   lassign $bands($lane) x0 y0 x1 y1
-  set cap [odb::dbBlockage_create $block $x0 $y0 [expr { $x1 + 25 * [$site getWidth] }] [expr { $y1 + [$site getHeight] }]]
+  set cap [odb::dbBlockage_create $block $x0 $y0 [expr { $x1 + 25 * [$site getWidth] }] [[$block getCoreArea] yMax]]
   $cap setSoft
   $cap setMaxDensity $band_cap
   lappend caps $cap

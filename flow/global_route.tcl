@@ -48,8 +48,10 @@ foreach net $clock_nets {
   $net setSigType CLOCK
 }
 
-# Double width and spacing on the trunk and branches
-create_ndr -name clock_trunk -width { *2 } -spacing { *2 }
+# Double spacing on the trunk and branches, at the normal width. Each joint
+# of a double-width wire with a via breaks the rectangle-only rule of M2 to
+# M5, and those joints left 81 of the router's last 84 markers on 1.0.
+create_ndr -name clock_trunk -spacing { *2 }
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net $trunk_nets {
   $net setNonDefaultRule $trunk_rule
@@ -165,7 +167,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 note "setup repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 unset_case_analysis [get_ports scan_en]
 set before [sta::network_leaf_instance_count]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
 note "hold repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 global_route -start_incremental
 detailed_placement

@@ -15,6 +15,16 @@ set views $::env(LIBERTY_CHECK_VIEWS)
 set model_sdc $views/model_$corner.sdc
 set figures $::env(LIBERTY_CHECK_FIGURES)
 
+# Drive every input, clk included, from LIBERTY_CHECK_DRIVER when it is set.
+# The models hold single values for an ideal edge at each input, so this
+# measures their error under a real driver's slew.
+proc drive_inputs { } {
+  if { [info exists ::env(LIBERTY_CHECK_DRIVER)] && $::env(LIBERTY_CHECK_DRIVER) != "" } {
+    set_driving_cell -lib_cell $::env(LIBERTY_CHECK_DRIVER) [all_inputs]
+    note "$::corner: every input, clk included, driven by $::env(LIBERTY_CHECK_DRIVER)"
+  }
+}
+
 # Name every port but the clock, inputs apart from outputs
 proc list_ports { } {
   set ::inputs [lmap port [get_ports [all_inputs -no_clocks]] { get_full_name $port }]
@@ -104,6 +114,7 @@ if { $step == "flat" } {
   set ::clock_tree_built 1
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
+  drive_inputs
   list_ports
 
   # Measure with the SDC's derates
@@ -217,6 +228,7 @@ link_design liberty_check_top
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+drive_inputs
 
 # Keep the SDC's derates off the block, whose models carry them already
 set_timing_derate -cell_delay -early 1.0 [get_cells block]

@@ -31,6 +31,24 @@ proc load_stage { input } {
   }
   read_constraints
   source $::env(SET_RC_TCL)
+  pad_mux_cells
+}
+
+# Keep a free site on each side of the register file's multiplexer cells.
+# Their input pins stand 0.054 um apart under few M2 tracks, and where the
+# placer packed them side by side over the register-file rows of 1.0, pin
+# conflicts inside these cells made half of the router's markers after its
+# second iteration (runs/route-time.rst).
+proc pad_mux_cells { } {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [regexp {^(OA33x2|OAI22x1|OA22x2)_ASAP7} [$master getName]] } {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left 1 -right 1
 }
 
 # Read the SDC and stop on any warning it raises, such as a name that

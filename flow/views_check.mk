@@ -15,7 +15,7 @@ VIEWS_CHECK_RUN = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/liberty_check.tc
 	WORK_HOME=$(VIEWS_CHECK_OUT)/orfs NUM_CORES=$(VIEWS_CHECK_THREADS) \
 	LIBERTY_CHECK_VIEWS=$(VIEWS_CHECK_OUT)/views LIBERTY_CHECK_ODB=$(VIEWS_CHECK_OUT)/6_final.odb
 
-.PHONY: views-check views-check-selftest
+.PHONY: views-check views-check-selftest views-driver
 views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_BUILD)/liberty_check_$(corner).rpt)
 
 # Flat figures of the routed block, one corner a session
@@ -67,3 +67,26 @@ views-check-selftest: $(VIEWS_CHECK_BUILD)/liberty_check_slow_flat.tsv
 		grep -Eq "FLW-0153.*ts_done min" $(VIEWS_CHECK_BAD)/check.log; then \
 		echo "liberty check selftest: the models as written passed, and failed on ts_done's max and min when scaled by 1.05, as they must"; \
 	else echo "liberty check selftest: failed for another reason ($(VIEWS_CHECK_BAD)/check.log)"; exit 1; fi
+
+# The same comparison at SS with a BUFx4 driving every input, clk included,
+# on both sides. The models have no slew axis, so this measures their error
+# at the top; the integration notes' port margin comes from it, and it
+# fails only beyond that margin.
+VIEWS_DRIVER           ?= BUFx4_ASAP7_75t_R
+VIEWS_DRIVER_TOLERANCE ?= 10.0
+views-driver: $(VIEWS_CHECK_BUILD)/liberty_driver_slow.rpt
+$(VIEWS_CHECK_BUILD)/liberty_driver_%_flat.tsv: flow/setup.tcl flow/liberty_check.tcl FORCE
+	@rm -f $@
+	$(VIEWS_CHECK_RUN) RUN_LOG_NAME_STEM=liberty_driver_$*_flat FLOW_STAGE=liberty_driver_$* \
+		CORNERS=$* LIBERTY_CHECK_STEP=flat LIBERTY_CHECK_DRIVER=$(VIEWS_DRIVER) \
+		LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/$(@F)
+	@test -f $@
+$(VIEWS_CHECK_BUILD)/liberty_driver_%.rpt: $(VIEWS_CHECK_BUILD)/liberty_driver_%_flat.tsv
+	@rm -f $@
+	$(VIEWS_CHECK_RUN) RUN_LOG_NAME_STEM=liberty_driver_$* FLOW_STAGE=liberty_driver_$* \
+		CORNERS=$* LIBERTY_CHECK_STEP=model LIBERTY_CHECK_DRIVER=$(VIEWS_DRIVER) \
+		LIBERTY_CHECK_FIGURES=$(VIEWS_CHECK_OUT)/$(<F) LIBERTY_CHECK_TOLERANCE=$(VIEWS_DRIVER_TOLERANCE) \
+		LIBERTY_CHECK_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_$*.lib \
+		LIBERTY_CHECK_EARLY_LIB=$(VIEWS_CHECK_OUT)/views/neuron_engine_$*_early.lib \
+		LIBERTY_CHECK_REPORT=$(VIEWS_CHECK_OUT)/$(@F)
+	@test -f $@

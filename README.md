@@ -56,11 +56,12 @@ It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --o
 | `make place` | Bit-slice placement, global placement, repair and detailed placement |
 | `make scan`, `make scan-flush` | Scan chains on the placed block, and the flush of every chain |
 | `make cts`, `make clock-check`, `make global-route` | Clock tree, its insertion and skew check at each corner, global route |
-| `make detail-route`, `make eco` | Detailed route (at most 13 iterations), then the post-route ECO: repair on extracted parasitics, the clock trunk at normal width, and a route of the changed nets |
+| `make detail-route`, `make eco` | Detailed route (at most 13 iterations), then the post-route ECO: repair on extracted parasitics and a route of the changed nets |
 | `make finish`, `make gds` | Fill, extraction, the final database, DEF, netlist and SPEF, and the GDS |
 | `make density` | Cell density of each lane's band, register-file rows, densest 10 x 10 um window, SRAM channel and the rows above the band, after placement and after the tree |
 | `make ir-drop` | Static drop at the workload's activity with 2.5 mW for each SRAM, from sign-off's activity file (runs/ir-drop.rst) |
 | `make views-check`, `make views-check-selftest` | The late and early Liberty models at SS, TT and FF against flat timing of the final database, every port at both edges (Liberty models against the flat block) |
+| `make views-driver` | The same comparison at SS with a BUFx4 driving every input, `clk` included: the models' error at the top, which the integration notes' port margin covers |
 | `make slice-check-def`, `make slice-check-def-selftest` | The bit-slice check on a delivered DEF and its sites file, and the same check failing on a copy with one flop moved 3 um |
 | `make views` | Hand-off views in build/flow/views: GDS, LEF, netlist, DEF with the bit-slice sites file, the SDC of each mode, and the late and early Liberty models and SPEF at the slow, fast and typical corners, one corner a session |
 | `make own-checks` | The project's own checks: floorplan, scan flush of the final netlist, four-state reset, routed clock tree at three corners, SLVT share and bit-slice sites |
@@ -82,16 +83,16 @@ build/ holds every result and is not committed; make it a link to a cache folder
 
 ## Status
 
-Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), closure (issue 9) and the hand-off with release 1.0 (issue 10).
+Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), timing closure to sign-off, and the hand-off views and notes with release 1.0.
 
 RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), also a goal of the locked limits.
 
-Closure (issue 9): the second closing run signs off (runs/closure-pass.rst).
+Timing closure: the second closing run signs off (runs/closure-pass.rst).
 The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold, and routes the clock trunk again at normal width.
 The band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 23,110 markers after its first iteration to 84 after its thirteenth; 81 of those were rectangle-only markers on the trunk's double-width wires, and the ECO's reroute left none.
 The first closing run (commit 1f02fba) missed setup by 3.7 ps at SS on paths from `rt_out_ready`: its ECO took the port budgets before the extracted parasitics and put three hold buffers on those paths. The second closing run's ECO reads the constraints again after the parasitics and keeps a 25-ps setup margin during hold repair; sign-off reads +32.9 ps of setup and +8.8 ps of hold, above the first pass's +24.8 and +4.7 ps.
 
-Hand-off (issue 10): doc/integration.rst holds the integration notes with the figures of the second closing run; `make views` delivers GDS, LEF, netlist, DEF with the bit-slice sites, the SDC of each mode, and a late and an early Liberty model and SPEF at SS, TT and FF; `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
+Hand-off: doc/integration.rst holds the integration notes with the figures of the second closing run; `make views` delivers GDS, LEF, netlist, DEF with the bit-slice sites, the SDC of each mode, and a late and an early Liberty model and SPEF at SS, TT and FF; `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
 On the release build, `make views-check` found the late and early models within 0.0 ps of flat timing at every port at SS, TT and FF (tolerance 2 ps), and `make slice-check-def` found all 7,110 bit-sliced flops of the delivered DEF at their sites (0.000 um) (Liberty models against the flat block).
 The top reads the models with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
 

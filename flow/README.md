@@ -70,9 +70,11 @@ The north edge carries `syn_valid`, `syn_ready` and `syn_data` on M5, above lane
 ## Bit-slice placement
 
 In each lane, bit i of every register-file word, accumulator and datapath pipeline register sits in column i, 40 columns at the SDFHx1 pitch of 1.35 um.
-The words are stacked north to south in stage order, spread evenly over the rows between the SRAMs' halo and an 8 um band left at the top of the slab for the input FIFO, about two rows a word.
+The control fields of the stage registers are packed into words of their stage, each centred on the columns (`control_fields` in `slice_place.tcl`).
+The words are stacked north to south in stage order over the rows between the SRAMs' halo and a 5.3 um band left at the top of the slab for the input FIFO, two rows a word; the band is a few rows short of that, and the pairs of neighbouring words that are narrowest together sit in neighbouring rows (listed in the notes).
 The thread contexts are not scripted; the placer puts them with the thread control and the SRAM interface.
-Global placement caps each lane's band at 50% with a partial blockage, removed again before legalisation, since the detailed placer takes any blockage as hard.
+Global placement caps each lane's band and the FIFO rows above it at 50% with a partial blockage, removed again before legalisation, since the detailed placer takes any blockage as hard.
+Every stage keeps one free site on each side of the OA33x2, OAI22x1 and OA22x2 cells, the register file's read multiplexers, at legalisation (`pad_mux_cells` in `setup.tcl`).
 The columns step over the platform's taps, so that a bit has the same x in every row; this costs under 1 um of the slab's width.
 The flops are FIRM, so global placement, repair and legalisation leave them where they are.
 
@@ -81,18 +83,19 @@ Flat synthesis keeps module names on flops alone, and the global placer does not
 Their logic follows them in the real global placement.
 The strip's flops are listed in `slice_sites.tsv` too, so `slice_check.tcl` covers them.
 
-The registers are listed at the top of `slice_place.tcl` in stage order, each with a pattern on its flops' names.
+The registers are listed at the top of `slice_place.tcl` in stage order, each with a pattern on its flops' names, and the control fields with their widths in the RTL's order.
 When the RTL renames a register, change its pattern there.
-A register that matches no flop in some lane stops the stage.
+A register that matches no flop in some lane stops the stage, and so does a stage register (`s1_` to `s7_`) that is neither a listed datapath word nor a listed control field (FLW-0156).
+A listed control field with no flop was merged by synthesis into an equal register; the notes list those.
 
 ## Clock tree, routing and ECO
 
 | Database | Script | Work |
 | --- | --- | --- |
 | `4_cts.odb` | `cts.tcl` | clock tree with the SRAMs on the register tree, setup repair with `scan_en` held low, hold repair |
-| `5_1_grt.odb` | `global_route.tcl` | global route with less capacity planned on M2 and M3, then slew, load, setup and hold repair on its parasitics, the changed nets routed again, antennas |
+| `5_1_grt.odb` | `global_route.tcl` | the clock trunk and branches at double spacing, global route with less capacity planned on M2 and M3, then slew, load, setup and hold repair on its parasitics, the changed nets routed again, antennas |
 | `5_2_route.odb` | `detail_route.tcl` | detailed route, capped at `ROUTE_END_ITER` iterations, with the router's markers after every iteration in the reports and their counts in the notes |
-| `5_3_eco.odb` | `eco.tcl` | extraction in a session of its own, repair of slew, load, setup (to 25 ps) and hold (to 6 ps, keeping the 25-ps setup margin) on it, with the constraints read again after the parasitics, the new and resized cells placed with every other cell locked, the clock trunk given normal width, and only the changed nets, the nets of their neighbours and the trunk routed again, capped at `ECO_ROUTE_END_ITER` iterations |
+| `5_3_eco.odb` | `eco.tcl` | extraction in a session of its own, repair of slew, load, setup (to 25 ps) and hold (to 6 ps, keeping the 25-ps setup margin) on it, with the constraints read again after the parasitics, the new and resized cells placed with every other cell locked, and only the changed nets and the nets of their neighbours routed again, capped at `ECO_ROUTE_END_ITER` iterations |
 | `6_final.odb` | `finish.tcl` | fill, the final database, DEF, netlist and SPEF |
 
 No path from `scan_en` is timed in the flow (`setup.tcl`), since both sign-off modes hold it constant; repair still sizes its net for slew, load and fanout.
