@@ -125,7 +125,9 @@ Set the cell derates of every engine instance to 1.0, and keep your own derates 
 Read this way, the models give the flat block's port timing at each corner, within 0.05 ps at the SDC's loads (5 fF on each output, no driver on the inputs).
 The clock-to-output tables follow the flat block between 5 and 20 fF on an output, and were within 1.8 ps of it at 40 fF at SS.
 The models hold single values for an ideal edge at ``clk`` and at each input, so a slow edge from your clock tree or drivers is not seen.
-With a BUFx4 driving ``clk`` and every input at SS, the models were up to 6.1 ps optimistic for setup at the inputs and 5.8 ps early at every output, so keep that much margin at the engine's ports until the models carry the slew.
+``make views-driver`` measures that error with a BUFx4 driving ``clk`` and every input at SS, on both sides.
+On the release 1.0 build the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at every output, within 1.4 ps for hold at the inputs, and 3.5 ps early (pessimistic for hold) at every output.
+Keep 6 ps of setup margin at the engine's ports until the models carry the slew.
 The run record Liberty models against the flat block gives these figures in full.
 
 Bit-slice check after your ECOs
@@ -142,5 +144,6 @@ It reads the platform's LEFs and your DEF and fails with FLW-0072 when any liste
 Open items
 ----------
 
-The route is not yet clean, so the design is not signed off, and the figures above will change with the second pass's full run.
+Release 1.0 is signed off, and these notes give its figures.
+Main has changed the lane floorplan since (the control fields of the stage registers on scripted sites, the register file's multiplexers padded, the clock trunk at normal width), and its figures will replace these once a closing run of that change signs off.
 The README's Status lists every open item.

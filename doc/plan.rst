@@ -187,9 +187,12 @@ Cell density
 The band is the densest part of the block, since its flops stand on fixed sites and its logic gathers round them.
 The first full pass scripted 127 words a lane, thread contexts included, in 173 rows: its register-file block held 87% of cell area after placement and 97% after the clock tree, its band about 75%, and the router left 40,000 markers over those rows (runs/register-file-room.rst).
 The aim is at most 70% of cell area in any 10 x 10 um window of the band after the clock tree, and about 60% over each lane's register-file rows, against 55% over the whole core: the bit-sliced flops and their pins fill M1 and M2, and the rows of the first pass near 75% were where the router failed.
-Without the thread contexts, the band holds 87 words a lane at about two rows each, and its flops alone fill 30.6% of the box of its 40 columns (54.8 x 46.7 um), against 38.5% with 127 words.
-That alone left the band at 70% after placement, since a uniform target density lets the logic gather round fixed flops, so global placement also caps each lane's band at 50% with a partial blockage, which it removes before legalisation.
-The logic that the cap moves out goes to the channel between the SRAMs and to the rows above the band, which held 29 to 37% and 25 to 49% in the first full pass.
+Without the thread contexts and with the control words, the band holds 96 words a lane on 183 rows, and its 2,433 flops fill 32.8% of the box of its 40 columns (54.8 x 49.4 um), against 32.2% for release 1.0's 87 words on 173 rows.
+A uniform target density lets the logic gather round fixed flops, so global placement caps each lane's band and the FIFO rows above it at 50% with a partial blockage, which it removes before legalisation.
+The logic that the cap moves out goes to the channel between the SRAMs.
+With the cap on the band alone, release 1.0 put 725 of the register file's multiplexer cells in the FIFO rows, which held 49% after placement, and the router's markers gathered there.
+Those multiplexer cells (OA33x2, OAI22x1 and OA22x2) keep a free site on each side at every legalisation, because their pins conflicted with each other where they stood side by side (runs/route-time.rst).
+``make density`` counts cell area without that padding.
 ``make density`` (``flow/report_density.tcl``) measures each lane's band, its register-file rows, its densest 10 x 10 um window, the channel between its SRAMs and the rows above the band, after placement and after the tree.
 
 With four lanes, four full-height slabs would not fit a 2:1 outline at 54% utilization, so the lanes would go in two rows of two, each lane's SRAMs beside its bit columns.

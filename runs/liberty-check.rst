@@ -236,3 +236,24 @@ On the release build
 
 The slew at ``clk`` and at the inputs was not measured again on this build.
 
+
+With a driver on the release build
+----------------------------------
+
+The driver run above was made by hand on the first pass.
+``make views-driver`` now scripts it: both sessions of the check at SS with ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R`` on every input, ``clk`` included, and a tolerance of 10 ps.
+On the release build (commit 63a37be, ``VIEWS_CHECK_BUILD`` set to that build folder, 4 threads) it passed with a worst difference of 5.8 ps::
+
+  NOTE liberty_driver_slow: slow: model within 10.0 ps of the flat block (worst 5.8 ps)
+
+====== ============================== ===================
+Figure Model - flat                   Figures beyond 2 ps
+====== ============================== ===================
+setup  1.8 to 4.9 ps                  73 of 186
+hold   -1.4 to 1.4 ps                 0 of 186
+max    -5.8 ps at every output        88 of 88
+min    -3.5 ps at every output        88 of 88
+====== ============================== ===================
+
+The models are optimistic by up to 4.9 ps for setup at the inputs and give every output 5.8 ps early, so the integration notes keep 6 ps of setup margin at the ports.
+The same run with ``VIEWS_DRIVER_TOLERANCE=2.0`` failed as it must, with FLW-0153 on 249 figures (73 setup, 88 max and 88 min).

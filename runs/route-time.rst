@@ -1,0 +1,128 @@
+Control words and router time
+=============================
+
+Release 1.0 (commit 63a37be) left two things short: the control fields of the stage registers were placed freely, and its detailed route took 7,304 s at 8 threads and stopped after iteration 12 with 84 markers, 81 of them rectangle-only markers on the clock trunk's double-width wires, which the ECO then routed again for about 50 minutes.
+This record gives the cause of the router's time, the changes made for release 1.1 and the trials that judged them.
+Each trial ran in a build folder of its own from release 1.0's synthesis and floorplan, at 8 threads.
+
+Where the router spends its time
+--------------------------------
+
+On release 1.0's closing run, iterations 0 to 3 took 5,195 of the router's 7,219 s:
+
+========= ======= ====== =========
+Iteration Markers Time   Note
+========= ======= ====== =========
+0         23,110  1572 s
+1         5,336   1702 s
+2         4,784   1152 s
+3         515     769 s
+4 to 12   84      2024 s 81 of the last 84 on the trunk
+========= ======= ====== =========
+
+The markers after iteration 1 were read by layer, type and place, and the cells under each marker were looked up in the routed database (release 1.0's build folder, 4 threads, read only).
+Of the 5,336 markers, 3,019 lay over the register-file rows and 1,108 in the FIFO rows above the band, against 343 over the pipeline words.
+The main types were end-of-line keep-out on M2 (1,351, each marker reported three times) and M4 (637), spacing on M1 (454) and M3 (303), and shorts on M2 (240).
+
+=================== ======= ======================== ======================== ===================
+Region              Markers Over AO and OA cells     AO and OA share of area  SDFH share of area
+=================== ======= ======================== ======================== ===================
+Register-file rows  3,019   66.8%                    20.6%                    55.5%
+FIFO rows           1,108   73.8%                    32.7%                    39.6%
+Pipeline words      343     58.2%                    15.5%                    53.4%
+=================== ======= ======================== ======================== ===================
+
+On M2 in the band and the FIFO rows, 1,475 of 1,592 markers between two signal nets had both nets on pins of one cell, and so did all 407 such markers on M1.
+The cells were the register file's read multiplexers: OA33x2 (six inputs 0.054 um apart, under about three M2 tracks), OAI22x1 and OA22x2.
+Their markers rose with clustering, from 0.31 a cell with at most two such cells within 1.5 um in the same and the neighbouring rows to 1.26 to 1.66 with nine or more.
+The densest tenth of 2.7 x 2.16 um bins held 3,059 of the band's and FIFO rows' 4,443 markers, at 77% utilization against 57% elsewhere.
+The band's density cap ended at the top of the band, and 725 of these cells, all 362 OA33x2 of the FIFO rows among them, stood above it.
+The flops were not the cause (0.078 markers a flop in the band against 0.063 elsewhere), and neither were the row orientation or the clock nets.
+
+Changes
+-------
+
+================================ ==========================================================================================
+Change                           Reason
+================================ ==========================================================================================
+Control words                    The control fields of stages 1 to 7 packed into words of their stage, centred on the
+                                 columns and stacked in stage order (doc/plan.rst, Floorplan)
+FIFO band 8.0 to 5.3 um          96 words need 191 rows at two rows a word; 183 rows leave 8 pairs of narrow words sharing
+                                 rows, where 173 rows put seven register-file words without a free row (review finding G1)
+Multiplexer padding              One free site each side of OA33x2, OAI22x1 and OA22x2 at every legalisation
+                                 (``pad_mux_cells`` in ``flow/setup.tcl``)
+Cap over the FIFO rows           Global placement's 50% cap now reaches the core's top, so the multiplexers no longer
+                                 gather above the band
+Trunk at normal width            The trunk and branches get double spacing at the normal width at global route, and the ECO
+                                 routes only the nets that its repair changed
+Hold repair keeps 25 ps of setup In trial T1, hold buffers on ``rt_out_ready`` after the tree took setup from +91.3 to
+                                 +1.3 ps, and global route then read -27.8 ps before its repair
+================================ ==========================================================================================
+
+Trials
+------
+
+T1 had the first form of the control words (95 words on 173 rows, the 16 words with the fewest flops without a free row), the padding, the cap over the FIFO rows and the trunk rule.
+T2 added the fixes of the review of the control words (doc/design_review.rst, G1 to G6): the stage 6 write-back flags and a stage 7 word, the FIFO band at 5.3 um, the sharing pairs chosen by RTL width, and hold repair with a 25-ps setup margin.
+T2 is the code of commit 1808136.
+
+``make density``, lane 0, and the worst of the three lanes' densest windows:
+
+=================================== ========== ========== ========== ==========
+Figure                              1.0        T1         T2         Aim
+=================================== ========== ========== ========== ==========
+Band after placement                54.0%      56.2%      55.1%
+Register-file rows after placement  51.6%      54.5%      53.0%
+Densest window after placement      78.9%      81.6%      80.4%
+Rows above the band after placement 49.2%      26.7%      25.9%
+Band after the tree                 59.9%      62.5%      61.1%
+Register-file rows after the tree   57.0%      59.9%      58.3%      about 60%
+Densest window after the tree       92.5%      92.6%      90.0%      70%
+=================================== ========== ========== ========== ==========
+
+Timing at the slow corner, from the flow's notes:
+
+================================= ========== ========== ==========
+Stage                             1.0        T1         T2
+================================= ========== ========== ==========
+Detailed placement                +126.3 ps  +119.5 ps  +129.4 ps
+After the tree and hold repair    +20.0 ps   +1.3 ps    +40.6 ps
+Global route, before repair       +29.4 ps   -27.8 ps   +22.5 ps
+Global route, after repair        +27.8 ps   --         +21.2 ps
+Hold at FF after global route     +14.7 ps   --         +15.0 ps
+================================= ========== ========== ==========
+
+Global route of T2 had no overflow, and 584,373 um of wire.
+
+The router on T1 ended iteration 0 with 20,046 markers in 1,552 s, against 23,110 in 1,572 s on 1.0, and was stopped in iteration 1 to free its cores for T2.
+The machine also ran T2's placement beside it.
+
+Detailed route of T2
+--------------------
+
+The router of T2 reached zero markers after iteration 7 and stopped by itself, with no trunk left to route again.
+``detailed_route`` took 5,929 s at 8 threads, against 7,219 s on 1.0, and the stage 5,993 s with pin access and the database.
+A CI run of the same commit shared the machine for the first 25 minutes of iteration 0.
+
+========= ========== ======= =========== ========
+Iteration T2 markers T2 time 1.0 markers 1.0 time
+========= ========== ======= =========== ========
+0         21,509     1491 s  23,110      1572 s
+1         3,700      1761 s  5,336       1702 s
+2         3,442      1157 s  4,784       1152 s
+3         137        612 s   515         769 s
+4         12         90 s    197         263 s
+5         3          57 s    156         158 s
+6         3          23 s    138         92 s
+7         0          103 s   127         84 s
+8 to 12   --         --      84          767 s
+========= ========== ======= =========== ========
+
+The trunk rule removed the rectangle-only markers (313 after iteration 1 on 1.0, none on T2), and the cap over the FIFO rows took them from 1,104 markers after iteration 1 to 63 (counted above each run's band, west strip excluded).
+The markers over the register file's rows fell less, from 2,969 to 2,526 after iteration 1, and the whole block's are still mostly end-of-line keep-out on M2 (1,140) and M4 (414).
+They gather over the upper part of the register file, 2,618 of the 3,700 between y 65 and 95 um, and over its lowest columns in each lane, with the densest 10 um tile at x 20 to 30 um, y 70 to 80 um (181 markers).
+
+Iterations 0 to 2 still take 4,409 s, as they did on 1.0 (4,426 s), although they end with fewer markers.
+Iteration 0 routes every window, and iterations 1 and 2 route again each window that holds a marker, and the register file's markers still reach most windows over its rows.
+That their time follows the spread of the markers rather than their number is a reading of these figures, not a tested cause.
+The route is 9 minutes over the 90-minute aim.

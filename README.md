@@ -9,6 +9,7 @@ It is written in SystemVerilog and hardened flat in ASAP7 at 900 MHz, with six S
 The routed block from `make signoff` on commit 63a37be: the six SRAMs in grey along the south edge, bit-sliced flops in red, other flops in blue, clock gates in green and other cells in light grey.
 
 **Release 1.0 is commit 63a37be.** The design is **signed off**: `make signoff` from a clean clone with an empty build folder, the run of 63a37be (Targets and results), gave SIGNOFF PASS with every own check passing and signoff/pending empty, and `signoff run signoff/neuron_engine.toml --release` on that build gave SIGNOFF PASS with 29 checks passed, the record of runs/signoff.csv among them (runs/closure-pass.rst, Second closing run).
+Main has since moved on toward release 1.1 (Status), and 63a37be stays buildable as it is: check it out and run `make signoff`.
 What stays open is listed under Status.
 
 ## Targets and results
@@ -46,7 +47,7 @@ The test command, which CI runs from a clean checkout:
 
     make -j 3 --output-sync=target ci
 
-On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. The aim is 20 minutes; global placement takes 9.6 to 16 minutes of it, depending on the machine's load.
+On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. On a clean clone of 1808136 it passed in 1,327 s (22 minutes) beside a detailed route. The aim is 20 minutes; global placement takes 9.6 to 16 minutes of it, depending on the machine's load.
 It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --only lock,design,bench,coverage,mutants` (4 threads), the four-state reset test, the flow through global placement with its checks and their self-test (the floorplan check among them, 8 threads), and `signoff run --early` on the placed database; the bench and the flow run side by side.
 
 | Command | What it does |
@@ -85,22 +86,31 @@ build/ holds every result and is not committed; make it a link to a cache folder
 
 Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), timing closure to sign-off, and the hand-off views and notes with release 1.0.
 
+In progress: release 1.1, with every stage register on its scripted site and a route that ends clean by itself (runs/route-time.rst).
+Main carries its changes from commit 1808136; the figures above are still release 1.0's, since no closing run of 1.1 has yet been made.
+
 RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), also a goal of the locked limits.
 
 Timing closure: the second closing run signs off (runs/closure-pass.rst).
-The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold, and routes the clock trunk again at normal width.
-The band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 23,110 markers after its first iteration to 84 after its thirteenth; 81 of those were rectangle-only markers on the trunk's double-width wires, and the ECO's reroute left none.
+The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold.
+The band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 23,110 markers after its first iteration to 84 after its thirteenth; 81 of those were rectangle-only markers on the trunk's double-width wires, and the ECO's reroute of the trunk left none.
 The first closing run (commit 1f02fba) missed setup by 3.7 ps at SS on paths from `rt_out_ready`: its ECO took the port budgets before the extracted parasitics and put three hold buffers on those paths. The second closing run's ECO reads the constraints again after the parasitics and keeps a 25-ps setup margin during hold repair; sign-off reads +32.9 ps of setup and +8.8 ps of hold, above the first pass's +24.8 and +4.7 ps.
 
 Hand-off: doc/integration.rst holds the integration notes with the figures of the second closing run; `make views` delivers GDS, LEF, netlist, DEF with the bit-slice sites, the SDC of each mode, and a late and an early Liberty model and SPEF at SS, TT and FF; `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
 On the release build, `make views-check` found the late and early models within 0.0 ps of flat timing at every port at SS, TT and FF (tolerance 2 ps), and `make slice-check-def` found all 7,110 bit-sliced flops of the delivered DEF at their sites (0.000 um) (Liberty models against the flat block).
+With a BUFx4 driving `clk` and every input at SS (`make views-driver`), the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at the outputs, so the integration notes keep 6 ps of setup margin at the ports.
 The top reads the models with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
 
+Release 1.1, so far (runs/route-time.rst):
+- The control fields of stages 1 to 7 (valid, thread, neuron, take, target, shift, round, branch, destination, the operation and write-back flags) are packed into words of their stage, centred on the 40 columns and stacked in stage order, 96 words a lane on 183 rows; the FIFO band gives up 10 rows for them. The sites file, the slice check after every stage and `make slice-check-def` cover them. Review finding F2 is fixed, and the review of the control words is in doc/design_review.rst (G1 to G13).
+- The register file's multiplexer cells (OA33x2, OAI22x1, OA22x2) keep a free site on each side, global placement's cap reaches over the FIFO rows, the clock trunk has double spacing at the normal width from global route, and hold repair after the tree and at global route keeps 25 ps of setup.
+- In trial T2 (the code of 1808136), the router reached zero markers after iteration 7 by itself in 5,929 s, against 7,219 s and 84 markers on 1.0, with no trunk left for the ECO; the densest 10 x 10 um window after the tree was 90.0% against 92.5%; global route read +21.2 ps of setup and +15.0 ps of hold with no overflow.
+
 Open:
-- The router takes about 2 hours at 8 threads (7,304 s with pin access on the second closing run), against the aim of 90 minutes, and the ECO's reroute about 50 minutes more; `make signoff` takes 4 h 42 min. Global route does not yet give the trunk the normal-width rule itself (trial G2 was stopped after the router's first iteration).
-- CI's time depends on the machine's load: 16.5 minutes on a clean clone beside a 4-thread job, 24 minutes beside a sign-off run, against the aim of 20.
-- Review finding F2 (doc/design_review.rst): the control pipeline registers (thread, target, neuron, shift and take of each stage) have no scripted site.
-- The Liberty models hold single values for an ideal edge at `clk` and at each input: with a BUFx4 driving them at SS they were up to 6.1 ps optimistic on the first pass (Neuron engine integration notes, Timing models at the top). This was not measured again on the release build.
+- Release 1.1 needs its closing run: `make signoff` from a clean clone of one commit, untouched, then `signoff run --release`.
+- The router took 5,929 s in trial T2, 9 minutes over the aim of 90 minutes; iterations 0 to 2 still take 4,409 s over the register file's rows (runs/route-time.rst).
+- The densest 10 x 10 um window of the band after the tree is about 90%, against the plan's aim of 70%.
+- CI's time depends on the machine's load: 16.5 minutes on a clean clone beside a 4-thread job, 22 minutes beside a detailed route, against the aim of 20.
 - The SRAMs have a typical view only; every figure whose path passes through an SRAM is an estimate.
 - Sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not (runs/ir-drop.rst).
 
