@@ -127,7 +127,8 @@ The clock-to-output tables follow the flat block between 5 and 20 fF on an outpu
 The models hold single values for an ideal edge at ``clk`` and at each input, so a slow edge from your clock tree or drivers is not seen.
 ``make views-driver`` measures that error with a BUFx4 driving ``clk`` and every input at SS, on both sides.
 On the release 1.0 build the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at every output, within 1.4 ps for hold at the inputs, and 3.5 ps early (pessimistic for hold) at every output.
-Keep 6 ps of setup margin at the engine's ports until the models carry the slew.
+On a trial build of release 1.1's code (runs/route-time.rst, T2) they were up to 6.2 ps optimistic for setup at the inputs, 5.7 ps early at every output, and up to 2.6 ps optimistic for hold at the inputs.
+Keep 7 ps of setup margin and 3 ps of hold margin at the engine's ports until the models carry the slew.
 The run record Liberty models against the flat block gives these figures in full.
 
 Bit-slice check after your ECOs

@@ -255,5 +255,7 @@ max    -5.8 ps at every output        88 of 88
 min    -3.5 ps at every output        88 of 88
 ====== ============================== ===================
 
-The models are optimistic by up to 4.9 ps for setup at the inputs and give every output 5.8 ps early, so the integration notes keep 6 ps of setup margin at the ports.
+The models are optimistic by up to 4.9 ps for setup at the inputs and give every output 5.8 ps early.
+On trial T2 of release 1.1's code (runs/route-time.rst), ``make views-driver`` with ``VIEWS_CHECK_BUILD`` at T2's folder gave up to 6.2 ps for setup at the inputs, 5.7 ps at every output (max), -3.5 ps (min), and -1.4 to 2.6 ps for hold, so the integration notes keep 7 ps of setup margin and 3 ps of hold margin at the ports.
+``make views-check`` on T2 passed at SS, TT and FF with a worst difference of 0.0 ps.
 The same run with ``VIEWS_DRIVER_TOLERANCE=2.0`` failed as it must, with FLW-0153 on 249 figures (73 setup, 88 max and 88 min).

@@ -126,3 +126,47 @@ Iterations 0 to 2 still take 4,409 s, as they did on 1.0 (4,426 s), although the
 Iteration 0 routes every window, and iterations 1 and 2 route again each window that holds a marker, and the register file's markers still reach most windows over its rows.
 That their time follows the spread of the markers rather than their number is a reading of these figures, not a tested cause.
 The route is 9 minutes over the 90-minute aim.
+
+ECO and final database of T2
+----------------------------
+
+On the extracted parasitics of T2's route, the ECO read +32.8 ps of setup at SS and +8.1 ps of hold at FF, with no slew, capacitance or fanout violator, so its repair at 25 ps and 6 ps added nothing and it kept the routed database as it was (376 s, 47 s of them for extraction).
+On 1.0 the ECO took 3,395 s, most of it routing the trunk again.
+The final database holds 51,806 placed cells (8,949.3 um2, 61.6%), and its own report reads +32.8 ps and +8.1 ps.
+The flow's own drop analysis with the tool's default activity read 9.73% on VDD and 9.83% on VSS, against 7.00% and 7.55% on 1.0; the specification's figure is sign-off's, at the workload's activity.
+
+.. image:: layout-t2.png
+
+The picture (``make picture`` on T2) shows where the density goes.
+The register file's words fill columns 0 to 23 only, and its read multiplexers crowd those columns, while the band east of column 23 above the pipeline words holds few cells in every lane.
+
+Sign-off of T2
+--------------
+
+``signoff run signoff/neuron_engine.toml -D flow=build/t2`` on T2's build folder, 7 cores, without ``--record``, took 1,797 s and gave SIGNOFF PASS with 29 checks passed:
+
+============================== ================================ ==============================
+Figure                         T2                               1.0 (second closing run)
+============================== ================================ ==============================
+Setup at SS, mode func         +31.7 ps                         +32.9 ps
+Hold                           +8.1 ps                          +8.8 ps
+Static IR drop, VDD and VSS    1.79% and 1.58%                  1.80% and 1.59%
+Clock skew, port registers     58.4 ps, 27.8 ps                 53.7 ps, 24.0 ps
+Power                          47.3 mW                          47.6 mW
+Wire                           481,318 um                       --
+Mutants, all and control       100%, 90%                        100%, 90%
+============================== ================================ ==============================
+
+The two surviving control mutants are the ones that runs/trial-placement.rst lists.
+
+The slice check found all 7,632 scripted flops of T2, the 522 control-word flops among them (174 a lane), at 0.000 um from their sites after every stage from ``3_1_slice`` to ``5_1_grt``, and ``make slice-check-def`` found the same on the delivered DEF (``build/t2/views/neuron_engine.def``).
+``make views-check`` passed at SS, TT and FF (worst 0.0 ps), and ``make views-driver`` gave the figures in runs/liberty-check.rst (With a driver on the release build).
+T2 is a trial in a build folder reused from earlier stages of the same code, not the closing run that release 1.1 needs, which is ``make signoff`` from a clean clone of one commit.
+
+What was not checked
+--------------------
+
+The own checks (``make own-checks``) other than the slice check of the delivered DEF, and ``make ir-drop``, were not run on T2.
+The router's time was not measured on a quiet machine: CI shared the first 25 minutes of T2's iteration 0.
+The cause of the long iterations 0 to 2 over the register file is a reading of the figures, and no change aimed at it has been tried.
+The padding's share of the fall in markers, apart from the cap over the FIFO rows, was not separated, since no trial ran one without the other.

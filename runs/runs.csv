@@ -18,3 +18,5 @@ closure-signoff-1f02fba,1f02fba,sign-off (full run),-3.7,-6.9,3.9,0,0,52045,1978
 closure-g2-trunk-normal-width,da12863 with flow edits,detailed route (stopped in iteration 1),23.7,0.0,14.9,0,22710,54777,19788,"closing run's tree with the clock trunk at double spacing and normal width from global route; 4 threads; 201 hold buffers at global route; 22710 markers after iteration 0 against 23110; stopped to free cores for CI; timing figures at global route"
 closure-eco-trial-19aa3ca,19aa3ca,ECO (stopped at its slice check),36.9,0.0,6.1,,0,54755,19788,"flow/eco.tcl on a copy of the closing run's 5_2_route.odb at 4 threads; constraints read again after the parasitics: setup +36.6 ps and hold +1.3 ps before repair; 22 hold buffers at a 6 ps margin with a 25 ps setup margin (21 buffers and setup +0.2 ps without it); 100 nets unrouted and 24 new; router 554, 18, 0 markers in 5523 s; stopped with FLW-0070 since the trial's folder had no slice_sites.tsv, so no database and no extracted timing after the reroute; timing figures are the ECO's before placement; cells count every leaf instance, taps and SRAMs included"
 closure-signoff-63a37be,63a37be,sign-off (full run),32.9,0.0,8.8,0,0,52064,19788,"make signoff from a clean clone (started on 9cfc17e, checkout moved to 2aa9311, 19aa3ca and 63a37be, each before the stage that reads the changed files); 8 threads, 16938 s; router 23110 ... 84, 84 after iterations 0 to 12 (7304 s), as the closing run; ECO: constraints read again after the parasitics, 2 cells for slew and 22 hold buffers at 6 ps with a 25 ps setup margin, 100 nets unrouted and 24 new, 554, 18, 0 markers; finish +29.9/+8.8 ps; SIGNOFF PASS, 28 passed; every own check passed; cells exclude taps and SRAMs"
+trial-t1-control-words,2f5599b with flow edits,detailed route (stopped in iteration 1),2.6,0.0,15.0,0,20046,54124,19788,"control words v1 (95 words on 173 rows, 16 narrow words without a free row), multiplexer padding, cap over the FIFO rows, trunk at normal width; 8 threads; setup +1.3 ps after the tree's hold repair and -27.8 ps at global route before repair (hold buffers on rt_out_ready); 20046 markers after iteration 0 in 1552 s against 23110 in 1572 s; stopped to free cores for T2; timing figures at global route after repair"
+trial-t2-1808136,1808136,sign-off (trial build folder),31.7,0.0,8.1,0,0,51806,19788,"review fixes (96 words on 183 rows, stage 6 write-back flags and stage 7 word, pairs by RTL width) and hold repair keeping 25 ps of setup; 8 threads; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 in 5929 s (CI beside it for 25 min); ECO changed nothing (+32.8/+8.1 ps on extracted parasitics, 376 s); SIGNOFF PASS, 29 passed, without --record (1797 s); IR 1.79%/1.58%; cells exclude taps and SRAMs"

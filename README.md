@@ -98,13 +98,15 @@ The first closing run (commit 1f02fba) missed setup by 3.7 ps at SS on paths fro
 
 Hand-off: doc/integration.rst holds the integration notes with the figures of the second closing run; `make views` delivers GDS, LEF, netlist, DEF with the bit-slice sites, the SDC of each mode, and a late and an early Liberty model and SPEF at SS, TT and FF; `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
 On the release build, `make views-check` found the late and early models within 0.0 ps of flat timing at every port at SS, TT and FF (tolerance 2 ps), and `make slice-check-def` found all 7,110 bit-sliced flops of the delivered DEF at their sites (0.000 um) (Liberty models against the flat block).
-With a BUFx4 driving `clk` and every input at SS (`make views-driver`), the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at the outputs, so the integration notes keep 6 ps of setup margin at the ports.
+With a BUFx4 driving `clk` and every input at SS (`make views-driver`), the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at the outputs on the release build, and up to 6.2 ps and 5.7 ps on trial T2 of 1.1's code, so the integration notes keep 7 ps of setup margin and 3 ps of hold margin at the ports.
 The top reads the models with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
 
 Release 1.1, so far (runs/route-time.rst):
 - The control fields of stages 1 to 7 (valid, thread, neuron, take, target, shift, round, branch, destination, the operation and write-back flags) are packed into words of their stage, centred on the 40 columns and stacked in stage order, 96 words a lane on 183 rows; the FIFO band gives up 10 rows for them. The sites file, the slice check after every stage and `make slice-check-def` cover them. Review finding F2 is fixed, and the review of the control words is in doc/design_review.rst (G1 to G13).
 - The register file's multiplexer cells (OA33x2, OAI22x1, OA22x2) keep a free site on each side, global placement's cap reaches over the FIFO rows, the clock trunk has double spacing at the normal width from global route, and hold repair after the tree and at global route keeps 25 ps of setup.
-- In trial T2 (the code of 1808136), the router reached zero markers after iteration 7 by itself in 5,929 s, against 7,219 s and 84 markers on 1.0, with no trunk left for the ECO; the densest 10 x 10 um window after the tree was 90.0% against 92.5%; global route read +21.2 ps of setup and +15.0 ps of hold with no overflow.
+- In trial T2 (the code of 1808136, in a reused build folder), the router reached zero markers after iteration 7 by itself in 5,929 s, against 7,219 s and 84 markers on 1.0, and the ECO found +32.8 ps of setup and +8.1 ps of hold on extracted parasitics and changed nothing (376 s, against 3,395 s). The densest 10 x 10 um window after the tree was 90.0% against 92.5%.
+- `signoff run` on T2's build, without `--record`, gave SIGNOFF PASS with 29 checks passed: setup +31.7 ps at SS, hold +8.1 ps, IR drop 1.79% and 1.58%, 47.3 mW, mutants 100% and 90%. All 7,632 scripted flops were at their sites (0.000 um) after every stage and in the delivered DEF.
+- A clean clone of e91457f started `make signoff` and reproduced T2's notes through global route exactly; it was still routing when this was written, so it is not a closing run.
 
 Open:
 - Release 1.1 needs its closing run: `make signoff` from a clean clone of one commit, untouched, then `signoff run --release`.
