@@ -187,6 +187,9 @@ note "repair: $added cells added, $resized resized, $removed removed"
 # Copy the input when repair changed nothing
 if { !$added && !$resized && !$removed } {
   file copy -force $input $out/5_3_eco.odb
+  # Date the copy now: it keeps the input's date, which is older than this
+  # stage's stamp, and make would then run the stage again every time
+  file mtime $out/5_3_eco.odb [clock seconds]
   note "repair changed nothing: 5_3_eco.odb is a copy of 5_2_route.odb"
   note "wrote 5_3_eco.odb after [expr { [clock seconds] - $::stage_start }] s"
   exit

@@ -170,3 +170,12 @@ The own checks (``make own-checks``) other than the slice check of the delivered
 The router's time was not measured on a quiet machine: CI shared the first 25 minutes of T2's iteration 0.
 The cause of the long iterations 0 to 2 over the register file is a reading of the figures, and no change aimed at it has been tried.
 The padding's share of the fall in markers, apart from the cap over the FIFO rows, was not separated, since no trial ran one without the other.
+
+A fault found after T2
+----------------------
+
+When the ECO changes nothing it copies the routed database, and the copy kept the routed database's date, older than the ECO's stamp.
+Make then took ``5_3_eco.odb`` as out of date, and ``make ir-drop`` on T2's folder started the ECO again (stopped, and the copy restored).
+In ``make signoff`` the own checks, which run after sign-off in a make of their own, would have run the ECO and the final stage again after sign-off had read the first final database.
+``flow/eco.tcl`` now dates the copy when it makes it.
+The clean clone of e91457f carried the fault; it was still routing when the fix landed.
