@@ -159,6 +159,8 @@ Mutants, all and control       100%, 90%                        100%, 90%
 
 The two surviving control mutants are the ones that runs/trial-placement.rst lists.
 
+``flow/ir_workload.tcl``, the script of ``make ir-drop``, run by hand on T2's final database at SS with sign-off's workload activity (4 threads, 277 s), read 2.15% on VDD and 1.89% on VSS, against 2.16% and 1.90% on 1.0.
+
 The slice check found all 7,632 scripted flops of T2, the 522 control-word flops among them (174 a lane), at 0.000 um from their sites after every stage from ``3_1_slice`` to ``5_1_grt``, and ``make slice-check-def`` found the same on the delivered DEF (``build/t2/views/neuron_engine.def``).
 ``make views-check`` passed at SS, TT and FF (worst 0.0 ps), and ``make views-driver`` gave the figures in runs/liberty-check.rst (With a driver on the release build).
 T2 is a trial in a build folder reused from earlier stages of the same code, not the closing run that release 1.1 needs, which is ``make signoff`` from a clean clone of one commit.
@@ -166,7 +168,7 @@ T2 is a trial in a build folder reused from earlier stages of the same code, not
 What was not checked
 --------------------
 
-The own checks (``make own-checks``) other than the slice check of the delivered DEF, and ``make ir-drop``, were not run on T2.
+The own checks (``make own-checks``) other than the slice check of the delivered DEF were not run on T2.
 The router's time was not measured on a quiet machine: CI shared the first 25 minutes of T2's iteration 0.
 The cause of the long iterations 0 to 2 over the register file is a reading of the figures, and no change aimed at it has been tried.
 The padding's share of the fall in markers, apart from the cap over the FIFO rows, was not separated, since no trial ran one without the other.
@@ -177,5 +179,6 @@ A fault found after T2
 When the ECO changes nothing it copies the routed database, and the copy kept the routed database's date, older than the ECO's stamp.
 Make then took ``5_3_eco.odb`` as out of date, and ``make ir-drop`` on T2's folder started the ECO again (stopped, and the copy restored).
 In ``make signoff`` the own checks, which run after sign-off in a make of their own, would have run the ECO and the final stage again after sign-off had read the first final database.
-``flow/eco.tcl`` now dates the copy when it makes it.
+``flow/eco.tcl`` now dates the copy when it makes it (commit 20e1208).
+On T2's folder, ``make eco`` then ran the ECO once (345 s, again no change), and a second ``make eco`` right after it ran nothing.
 The clean clone of e91457f carried the fault; it was still routing when the fix landed.
