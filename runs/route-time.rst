@@ -181,4 +181,5 @@ Make then took ``5_3_eco.odb`` as out of date, and ``make ir-drop`` on T2's fold
 In ``make signoff`` the own checks, which run after sign-off in a make of their own, would have run the ECO and the final stage again after sign-off had read the first final database.
 ``flow/eco.tcl`` now dates the copy when it makes it (commit 20e1208).
 On T2's folder, ``make eco`` then ran the ECO once (345 s, again no change), and a second ``make eco`` right after it ran nothing.
-The clean clone of e91457f carried the fault; it was still routing when the fix landed.
+The clean clone of e91457f carried the fault.
+That run reproduced T2's notes through global route and the router's 21,509 markers after iteration 0 (in 1,618 s, beside T2's sign-off), and was stopped in iteration 1 before landing.

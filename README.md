@@ -106,7 +106,7 @@ Release 1.1, so far (runs/route-time.rst):
 - The register file's multiplexer cells (OA33x2, OAI22x1, OA22x2) keep a free site on each side, global placement's cap reaches over the FIFO rows, the clock trunk has double spacing at the normal width from global route, and hold repair after the tree and at global route keeps 25 ps of setup.
 - In trial T2 (the code of 1808136, in a reused build folder), the router reached zero markers after iteration 7 by itself in 5,929 s, against 7,219 s and 84 markers on 1.0, and the ECO found +32.8 ps of setup and +8.1 ps of hold on extracted parasitics and changed nothing (376 s, against 3,395 s). The densest 10 x 10 um window after the tree was 90.0% against 92.5%.
 - `signoff run` on T2's build, without `--record`, gave SIGNOFF PASS with 29 checks passed: setup +31.7 ps at SS, hold +8.1 ps, IR drop 1.79% and 1.58%, 47.3 mW, mutants 100% and 90%. All 7,632 scripted flops were at their sites (0.000 um) after every stage and in the delivered DEF.
-- A clean clone of e91457f started `make signoff` and reproduced T2's notes through global route exactly; it was still routing when this was written, so it is not a closing run.
+- A clean clone of e91457f started `make signoff`, reproduced T2's notes through global route and the router's 21,509 markers after iteration 0 exactly, and was stopped in iteration 1, before landing; it is not a closing run. Its commit also carries the ECO date fault that commit 20e1208 fixes (runs/route-time.rst).
 
 Open:
 - Release 1.1 needs its closing run: `make signoff` from a clean clone of one commit, untouched, then `signoff run --release`.
