@@ -109,9 +109,9 @@ Release 1.1, so far (runs/route-time.rst):
 - A clean clone of e91457f started `make signoff`, reproduced T2's notes through global route and the router's 21,509 markers after iteration 0 exactly, and was stopped in iteration 1, before landing; it is not a closing run. Its commit also carries the ECO date fault that commit 20e1208 fixes (runs/route-time.rst).
 
 Open:
-- Release 1.1 needs its closing run: `make signoff` from a clean clone of one commit, untouched, then `signoff run --release`.
+- Release 1.1 needs its closing run: `make signoff` from a clean clone of one commit at 20e1208 or later, untouched, then `signoff run --release`, the views-driver figures of that build in the integration notes, and the README's table from that run.
 - The router took 5,929 s in trial T2, 9 minutes over the aim of 90 minutes; iterations 0 to 2 still take 4,409 s over the register file's rows (runs/route-time.rst).
-- The densest 10 x 10 um window of the band after the tree is about 90%, against the plan's aim of 70%.
+- The densest 10 x 10 um window of the band after the tree is about 90%, against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout-t2.png).
 - CI's time depends on the machine's load: 16.5 minutes on a clean clone beside a 4-thread job, 22 minutes beside a detailed route, against the aim of 20.
 - The SRAMs have a typical view only; every figure whose path passes through an SRAM is an estimate.
 - Sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not (runs/ir-drop.rst).
