@@ -154,7 +154,7 @@ The control fields of the stage registers (valid, thread, neuron, take, target, 
 Each stage's fields are packed, in the order in which the RTL declares them, into as few words of at most 40 bits as hold them, with the widest word as narrow as it can be without splitting a field.
 Each control word is centred on the 40 columns.
 Its fields drive either a whole datapath word (the multiply-accumulate controls, shift, round and the write enables) or logic spread over the lane (the register-file write decode and the thread control), and from the centre no column is more than 27 um away.
-Bit positions follow the RTL, not the netlist, so a field that synthesis merges into an equal register (``s3_load_state``, ``s3_round`` and ``s4_round`` into take bits) leaves its column free, and the other sites do not move when such a merge changes.
+Bit positions follow the RTL, not the netlist, so a field that synthesis merges into an equal register (``s3_load_state``, ``s3_round`` and ``s4_round`` in this netlist) leaves its column free, and the other sites do not move when such a merge changes.
 
 A lane holds 96 words on 183 rows, between the SRAMs' halo and a 5.3-um band at the top of the slab for the input FIFO, 8 rows short of two rows a word.
 The 8 pairs of neighbouring words that are narrowest together, counted by their widths in the RTL, sit in neighbouring rows, and a tie goes to the northmost pair.
@@ -215,9 +215,9 @@ Die                       The core with a 2.16-um margin on every side for the p
 West strip                15 um, for the port registers and the shared units
 Lane slab                 (199.152 - 15) / 3 = 61.384 um, for 40 bit columns at 1.35 um (54 um), the tap
                           columns that the bit columns step over (0.756 um) and routing margin
-Bit columns               95 words a lane (register file, accumulators, stage registers and their control
-                          fields) on 173 rows, above the SRAMs; the 40 thread-context words a lane are placed
-                          with the control logic
+Bit columns               96 words a lane (register file, accumulators, stage registers and their control
+                          fields) on 183 rows, above the SRAMs and below a 5.3-um FIFO band; the 40
+                          thread-context words a lane are placed with the control logic
 Stage budget              1111 ps less 35 ps of setup uncertainty, about 37 ps of setup and 60 ps of clock-to-Q
                           leaves about 980 ps, or 930 ps of cell and wire delay under the 5% late derate. About
                           875 ps of logic a stage leaves the rest for clock skew and wire.
