@@ -135,9 +135,9 @@ On 1.0 the ECO took 3,395 s, most of it routing the trunk again.
 The final database holds 51,806 placed cells (8,949.3 um2, 61.6%), and its own report reads +32.8 ps and +8.1 ps.
 The flow's own drop analysis with the tool's default activity read 9.73% on VDD and 9.83% on VSS, against 7.00% and 7.55% on 1.0; the specification's figure is sign-off's, at the workload's activity.
 
-.. image:: layout-t2.png
+.. image:: layout.png
 
-The picture (``make picture`` on T2) shows where the density goes.
+The picture (``make picture`` on T2; the closing run's picture is the same file, byte for byte) shows where the density goes.
 The register file's words fill columns 0 to 23 only, and its read multiplexers crowd those columns, while the band east of column 23 above the pipeline words holds few cells in every lane.
 
 Sign-off of T2
@@ -183,3 +183,92 @@ In ``make signoff`` the own checks, which run after sign-off in a make of their 
 On T2's folder, ``make eco`` then ran the ECO once (345 s, again no change), and a second ``make eco`` right after it ran nothing.
 The clean clone of e91457f carried the fault.
 That run reproduced T2's notes through global route and the router's 21,509 markers after iteration 0 (in 1,618 s, beside T2's sign-off), and was stopped in iteration 1 before landing.
+
+Closing run of release 1.1
+--------------------------
+
+``make signoff`` ran from a clean clone of commit ec0185d (the code of 20e1208: 1808136 with the ECO date fix), with an empty build folder and the checkout left untouched, at 8 threads, from 02:33 to 05:57 UTC: 12,238 s (3 h 24 min), against 4 h 42 min for release 1.0's closing run.
+Nothing else ran on the machine during the run.
+The only file in the checkout that changed was runs/signoff.csv, which sign-off's ``--record`` rewrote.
+
+Every stage repeated T2's notes exactly, from synthesis to the final database: the same cells, slacks, density, markers and ECO result.
+
+======================== ========= ======================================================================
+Stage                    Time      Result
+======================== ========= ======================================================================
+Synthesis                168 s     49,148 cells (sign-off's count)
+Floorplan, grid, scan    125 s     11,687 flops swapped to SDFH
+Bit-slice placement      62 s      96 words a lane on 183 rows; 7,632 scripted flops at 0.000 um
+Global placement         742 s     band caps of 50% on 3 lanes; setup +141.0 ps
+Repair, detailed place   256 s     46,769 cells; setup +129.4 ps, hold -0.1 ps before the tree
+Scan chains              117 s     8 chains of 1,453 to 1,479 flops
+Clock tree               351 s     3,114 hold cells; setup +40.6 ps, hold +7.8 ps
+Global route             414 s     no overflow; 14 cells for slew and load, 221 hold cells;
+                                   setup +21.2 ps, hold +15.0 ps
+Detailed route           6,139 s   ``detailed_route`` 6,058 s; 0 markers after iteration 7
+ECO                      317 s     +32.8 ps and +8.1 ps on extracted parasitics; no change
+Final database, GDS      421 s     51,806 placed cells, 8,949.3 um2, 61.6% of the core
+Views                    about     GDS, LEF, netlist, DEF, sites file, SDCs; Liberty and SPEF at SS,
+                         12 min    FF and TT, one corner a session
+Sign-off (``--record``)  1,435 s   SIGNOFF PASS, 28 passed
+Own checks               about     floorplan, scan flush, four-state reset, routed clock tree,
+                         16 min    SLVT share, bit-slice sites: all passed
+======================== ========= ======================================================================
+
+The router, on a machine that ran nothing else:
+
+========= ======= ======= ================
+Iteration Markers Time    T2's time
+========= ======= ======= ================
+0         21,509  1538 s  1491 s
+1         3,700   1766 s  1761 s
+2         3,442   1134 s  1157 s
+3         137     628 s   612 s
+4         12      113 s   90 s
+5         3       64 s    57 s
+6         3       25 s    23 s
+7         0       122 s   103 s
+========= ======= ======= ================
+
+The iterations took 5,390 s, and ``detailed_route`` 6,058 s with pin access and track assignment (T2: 5,929 s), 11 minutes over the 90-minute aim and 21 minutes under release 1.0's 7,304 s.
+A quiet machine did not make the router faster than T2, which shared its first 25 minutes with CI, so the machine's load is not what keeps the route over the aim; iterations 0 to 2 over the register file's rows still take 4,438 s.
+The ECO changed nothing and took 317 s, against 3,395 s on release 1.0, so no trunk was routed again.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/neuron_engine.toml -j 8 --record`` in ``make signoff`` gave SIGNOFF PASS with 28 checks passed (record not applicable, since it wrote the figures), and runs/signoff.csv holds its figures.
+Its worst slack, in ps:
+
+======== =============================== ===============================================================
+Corner   Setup, func                     Hold
+======== =============================== ===============================================================
+SS       +31.7 (``rt_out_ready`` to       +24.9 (a synapse beat flop to a register-file flop's SI, lane 1)
+         ``response_data[1]``)
+TT       +238.1 (same path)              +17.4 (same path)
+FF       +325.9 (``ts_start`` to          +8.1 (a thread's ``neuron_q[5]`` to a spike FIFO entry, lane 0)
+         ``start_capture_q``)
+======== =============================== ===============================================================
+
+Setup in mode shift is over 5.3 ns at every corner.
+Both margins are above the ECO's: +31.7 ps against 25 ps of setup, +8.1 ps against 6 ps of hold.
+Sign-off's other figures: IR drop 1.79% (12.5 mV) on VDD and 1.58% (11.1 mV) on VSS at TT with the workload, 47.3 mW, worst slew 273.7 ps at SS against 320 ps, worst clock slew 37.3 ps at TT, 481,318 um of wire, coverage 100% of 572 lines and 236 branches, mutants 100% of 30 and 90% of 20 in control (the two survivors of runs/trial-placement.rst).
+
+The own checks in ``make signoff`` passed: the routed tree, extracted, had 320.3, 252.8 and 216.6 ps of insertion at SS, TT and FF, 58.4, 51.5 and 48.9 ps of skew, and port registers within 26.7, 26.8 and 27.8 ps of the mean (293.6, 226.0 and 188.8 ps); SLVT 9.2% (4,776 of 51,806 cells); all 7,632 scripted flops at 0.000 um from their sites; 8 chains of 1,453 to 1,479 flops flushed on the final netlist.
+``make density`` ran inside the flow and gave T2's figures (densest window after the tree 90.0%, 89.4% and 89.3% in lanes 0 to 2).
+
+Release run and views
+~~~~~~~~~~~~~~~~~~~~~
+
+With runs/signoff.csv as that run recorded it, ``signoff run signoff/neuron_engine.toml -j 8 --release`` in the same clone and on the same build (1,419 s) gave::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS neuron_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside it, from the main checkout with the build folder given to each target:
+
+- ``make views-check views-driver`` (4 threads): the late and early models within 0.0 ps of flat timing at SS, TT and FF, and with a BUFx4 on every input within 10 ps (worst 6.2 ps), a report equal to T2's line for line (runs/liberty-check.rst, With a driver on the release build).
+- ``make slice-check-def`` on the delivered DEF and sites file: 7,632 flops, largest distance 0.000 um.
+- ``make ir-drop`` at SS with the workload: 2.15% on VDD and 1.89% on VSS (runs/ir-drop.rst, On release 1.1's closing run).
+
+Release 1.1 is commit ec0185d, built by this run; signoff/pending stayed empty.

@@ -20,3 +20,4 @@ closure-eco-trial-19aa3ca,19aa3ca,ECO (stopped at its slice check),36.9,0.0,6.1,
 closure-signoff-63a37be,63a37be,sign-off (full run),32.9,0.0,8.8,0,0,52064,19788,"make signoff from a clean clone (started on 9cfc17e, checkout moved to 2aa9311, 19aa3ca and 63a37be, each before the stage that reads the changed files); 8 threads, 16938 s; router 23110 ... 84, 84 after iterations 0 to 12 (7304 s), as the closing run; ECO: constraints read again after the parasitics, 2 cells for slew and 22 hold buffers at 6 ps with a 25 ps setup margin, 100 nets unrouted and 24 new, 554, 18, 0 markers; finish +29.9/+8.8 ps; SIGNOFF PASS, 28 passed; every own check passed; cells exclude taps and SRAMs"
 trial-t1-control-words,2f5599b with flow edits,detailed route (stopped in iteration 1),2.6,0.0,15.0,0,20046,54124,19788,"control words v1 (95 words on 173 rows, 16 narrow words without a free row), multiplexer padding, cap over the FIFO rows, trunk at normal width; 8 threads; setup +1.3 ps after the tree's hold repair and -27.8 ps at global route before repair (hold buffers on rt_out_ready); 20046 markers after iteration 0 in 1552 s against 23110 in 1572 s; stopped to free cores for T2; timing figures at global route after repair"
 trial-t2-1808136,1808136,sign-off (trial build folder),31.7,0.0,8.1,0,0,51806,19788,"review fixes (96 words on 183 rows, stage 6 write-back flags and stage 7 word, pairs by RTL width) and hold repair keeping 25 ps of setup; 8 threads; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 in 5929 s (CI beside it for 25 min); ECO changed nothing (+32.8/+8.1 ps on extracted parasitics, 376 s); SIGNOFF PASS, 29 passed, without --record (1797 s); IR 1.79%/1.58%; cells exclude taps and SRAMs"
+closing-1.1-ec0185d,ec0185d,sign-off (full run),31.7,0.0,8.1,0,0,51806,19788,"make signoff from a clean clone, empty build folder, checkout untouched, nothing else on the machine; 8 threads, 12238 s; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 (detailed_route 6058 s), as T2; ECO changed nothing (+32.8/+8.1 ps, 317 s); SIGNOFF PASS, 28 passed with --record, 29 with --release (1419 s); every own check passed; IR 1.79%/1.58%; cells exclude taps and SRAMs"
