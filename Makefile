@@ -23,13 +23,13 @@ SHELL := /usr/bin/env bash
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
-	WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
-	LOG_DIR=$(CURDIR)/$(BUILD)/logs \
-	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
+	WORK_HOME=$(abspath $(BUILD))/orfs \
+	LOG_DIR=$(abspath $(BUILD))/logs \
+	REPORTS_DIR=$(abspath $(BUILD))/reports \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL))" \
 	SDC_FILE=$(abspath $(SDC)) \
-	FLOW_OUT=$(CURDIR)/$(BUILD)
+	FLOW_OUT=$(abspath $(BUILD))
 
 SYNTH_RESULT = $(BUILD)/orfs/results/asap7/neuron_engine/base/1_2_yosys.v
 
@@ -131,7 +131,7 @@ density: $(BUILD)/reports/density_3_place.rpt $(BUILD)/reports/density_4_cts.rpt
 $(BUILD)/reports/density_%.rpt: $(BUILD)/%.odb flow/setup.tcl flow/report_density.tcl
 	@mkdir -p $(@D)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_density.tcl RUN_LOG_NAME_STEM=density_$* FLOW_STAGE=density_$* \
-		DENSITY_INPUT=$(CURDIR)/$< DENSITY_REPORT=$(CURDIR)/$@
+		DENSITY_INPUT=$(abspath $<) DENSITY_REPORT=$(abspath $@)
 
 # Checks through global placement, then the same checks seen failing on broken copies
 flow-ci: $(BUILD)/3_2_global.odb

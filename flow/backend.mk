@@ -15,14 +15,14 @@ SIGNOFF_CORNERS = slow fast typical
 BACKEND_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
-	WORK_HOME=$(CURDIR)/$(BACKEND)/orfs \
-	LOG_DIR=$(CURDIR)/$(BACKEND)/logs \
-	REPORTS_DIR=$(CURDIR)/$(BACKEND)/reports \
+	WORK_HOME=$(abspath $(BACKEND))/orfs \
+	LOG_DIR=$(abspath $(BACKEND))/logs \
+	REPORTS_DIR=$(abspath $(BACKEND))/reports \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL))" \
 	SDC_FILE=$(abspath $(SDC)) \
 	'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	FLOW_OUT=$(CURDIR)/$(BACKEND)
+	FLOW_OUT=$(abspath $(BACKEND))
 
 .PHONY: cts clock-check clock-check-selftest global-route detail-route eco finish gds backend final-flush views \
 	final-clock final-check-slvt final-check-slice
@@ -56,7 +56,7 @@ $(BACKEND)/4_cts.odb: $(BACKEND)/4_cts.stamp
 
 # Insertion, skew and port registers at each corner, one corner a session
 $(BACKEND)/4_cts_clock_%.rpt: $(BACKEND)/4_cts.odb flow/setup.tcl flow/clock_check.tcl
-	$(call backend_stage,clock_check.tcl,CORNERS=$* CLOCK_CHECK_INPUT=$(CURDIR)/$< CLOCK_CHECK_REPORT=$(CURDIR)/$@)
+	$(call backend_stage,clock_check.tcl,CORNERS=$* CLOCK_CHECK_INPUT=$(abspath $<) CLOCK_CHECK_REPORT=$(abspath $@))
 
 # The check must fail on the same tree with a skew limit 10 ps below the
 # skew that it measured
@@ -64,8 +64,8 @@ clock-check-selftest: $(BACKEND)/4_cts_clock_slow.rpt
 	@rm -f $(BACKEND)/clock_selftest.rpt
 	@limit=$$(awk '/^skew_ps/ { print $$2 - 10 }' $<); status=0; \
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_check.tcl RUN_LOG_NAME_STEM=clock_selftest \
-		FLOW_STAGE=clock_selftest CORNERS=slow CLOCK_CHECK_INPUT=$(CURDIR)/$(BACKEND)/4_cts.odb \
-		CLOCK_CHECK_REPORT=$(CURDIR)/$(BACKEND)/clock_selftest.rpt CLOCK_MAX_SKEW=$$limit > /dev/null || status=$$?; \
+		FLOW_STAGE=clock_selftest CORNERS=slow CLOCK_CHECK_INPUT=$(abspath $(BACKEND))/4_cts.odb \
+		CLOCK_CHECK_REPORT=$(abspath $(BACKEND))/clock_selftest.rpt CLOCK_MAX_SKEW=$$limit > /dev/null || status=$$?; \
 	if [ $$status != 0 ] && [ ! -f $(BACKEND)/clock_selftest.rpt ]; then \
 		echo "clock check selftest: failed with a skew limit of $$limit ps, as it must"; \
 	else echo "clock check selftest: passed with a skew limit of $$limit ps"; exit 1; fi
@@ -100,8 +100,8 @@ $(BACKEND)/6_final.def $(BACKEND)/6_final.v $(BACKEND)/6_final.spef: $(BACKEND)/
 # Insertion, skew and port registers of the routed tree, extracted
 final-clock: $(foreach corner,$(SIGNOFF_CORNERS),$(BACKEND)/6_final_clock_$(corner).rpt)
 $(BACKEND)/6_final_clock_%.rpt: $(BACKEND)/6_final.odb $(BACKEND)/6_final.spef flow/setup.tcl flow/clock_check.tcl
-	$(call backend_stage,clock_check.tcl,CORNERS=$* CLOCK_CHECK_INPUT=$(CURDIR)/$< \
-		CLOCK_CHECK_SPEF=$(CURDIR)/$(BACKEND)/6_final.spef CLOCK_CHECK_REPORT=$(CURDIR)/$@)
+	$(call backend_stage,clock_check.tcl,CORNERS=$* CLOCK_CHECK_INPUT=$(abspath $<) \
+		CLOCK_CHECK_SPEF=$(abspath $(BACKEND))/6_final.spef CLOCK_CHECK_REPORT=$(abspath $@))
 
 # GDS by the ORFS merge: the platform's layer map, standard cells from the
 # platform's GDS, SRAM abstracts left empty as the platform allows. The DEF
@@ -110,7 +110,7 @@ $(BACKEND)/6_final.gds: $(BACKEND)/6_final.def
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(BACKEND_ORFS) do-klayout_tech do-klayout do-gds-merged \
-		RESULTS_DIR=$(CURDIR)/$(BACKEND) OBJECTS_DIR=$(CURDIR)/$(BACKEND)/objects && \
+		RESULTS_DIR=$(abspath $(BACKEND)) OBJECTS_DIR=$(abspath $(BACKEND))/objects && \
 	echo "6_final.gds: run took $$(( $$(date +%s) - start )) s" >> $(BACKEND)/notes.txt
 	mv $(BACKEND)/6_1_merged.gds $@
 
@@ -137,7 +137,7 @@ views: $(VIEWS)/neuron_engine.gds $(VIEWS)/neuron_engine.lef $(VIEWS)/neuron_eng
 .PRECIOUS: $(VIEWS)/model_%.lib
 $(VIEWS)/model_%.lib: $(BACKEND)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 	@mkdir -p $(@D)
-	$(call backend_stage,views.tcl,CORNERS=$* VIEWS_DIR=$(CURDIR)/$(VIEWS))
+	$(call backend_stage,views.tcl,CORNERS=$* VIEWS_DIR=$(abspath $(VIEWS)))
 $(VIEWS)/neuron_engine_%.lib: $(VIEWS)/model_%.lib flow/views_liberty.py
 	python3 flow/views_liberty.py $< $(VIEWS)/model_$*.tsv $@.part $(VIEWS)/neuron_engine_$*_early.lib
 	@mv $@.part $@

@@ -21,4 +21,4 @@ ir-drop: $(BACKEND)/ir_workload_$(IR_CORNER).txt
 $(BACKEND)/ir_workload_%.txt: $(IR_INPUT) $(IR_SPEF) $(wildcard $(IR_ACTIVITY)) flow/setup.tcl flow/ir_workload.tcl
 	$(call backend_stage,ir_workload.tcl,CORNERS=$* NUM_CORES=$(IR_THREADS) \
 		IR_INPUT=$(abspath $(IR_INPUT)) IR_SPEF=$(abspath $(IR_SPEF)) IR_ACTIVITY=$(if $(filter default,$(IR_ACTIVITY)),default,$(abspath $(IR_ACTIVITY))) \
-		IR_SRAM_MW=$(IR_SRAM_MW) IR_REPORT=$(CURDIR)/$@)
+		IR_SRAM_MW=$(IR_SRAM_MW) IR_REPORT=$(abspath $@))

@@ -22,7 +22,7 @@ $(SCAN_BUILD)/3_scan.stamp: $(SCAN_INPUT) flow/setup.tcl flow/scan_stitch.tcl fl
 $(SCAN_BUILD)/3_scan.odb: $(SCAN_BUILD)/3_scan.stamp
 	@rm -f $@ $(SCAN_BUILD)/3_scan.v $(SCAN_BUILD)/chains.tsv
 	@start=$$(date +%s); \
-	$(ORFS) NUM_CORES=$(SCAN_THREADS) FLOW_OUT=$(CURDIR)/$(SCAN_BUILD) LOG_DIR=$(CURDIR)/$(SCAN_BUILD)/logs \
+	$(ORFS) NUM_CORES=$(SCAN_THREADS) FLOW_OUT=$(abspath $(SCAN_BUILD)) LOG_DIR=$(abspath $(SCAN_BUILD))/logs \
 		SCAN_INPUT=$(abspath $(SCAN_INPUT)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_scan FLOW_STAGE=3_scan && \
 	echo "3_scan: run took $$(( $$(date +%s) - start )) s" >> $(SCAN_BUILD)/notes.txt

@@ -59,8 +59,7 @@ Flow's own, ``flow/finish.tcl``            SS      default    2.57 mW 104 mW    
 ``make ir-drop IR_ACTIVITY=default``       SS      default    2.5 mW  101 mW           7.33% / 7.89%
 ``make ir-drop``                           SS      workload   2.5 mW  29.7 mW          2.12% / 1.88%
 ``make ir-drop IR_CORNER=typical``         TT      workload   2.5 mW  32.0 mW          1.72% / 1.53%
-``make ir-drop IR_CORNER=typical           TT      workload   5.06 mW 47.4 mW          2.56% / 2.27%
-IR_SRAM_MW=5.06``
+``IR_CORNER=typical IR_SRAM_MW=5.06``      TT      workload   5.06 mW 47.4 mW          2.56% / 2.27%
 Sign-off's ir check                        TT      workload   5.05 mW 47.4 mW          1.76% / 1.57%
                                                               (est.)
 ========================================== ======= ========== ======= ================ ================
@@ -109,3 +108,22 @@ That leaves 0.84 points of the specification's 3%, or 5.3 mV, on the worse rail.
 Sign-off's ir check on the same database read 1.80% on VDD (12.6 mV) and 1.59% on VSS at the typical corner.
 The flow's own analysis in ``flow/finish.tcl``, with the default activity, read 7.00% and 7.55%.
 
+
+On release 1.1's closing run
+----------------------------
+
+``make ir-drop`` (4 threads) ran on the closing run's ``6_final.odb`` and ``6_final.spef`` (commit ec0185d, runs/route-time.rst, Closing run of release 1.1), with the activity that its sign-off run wrote, the build folder given as an absolute path (``BACKEND``, ``IR_INPUT``, ``IR_SPEF`` and ``IR_ACTIVITY``), in 233 s::
+
+  NOTE ir_workload_slow: activity set on 208023 of 208023 pins and inputs
+  NOTE ir_workload_slow: 6 SRAMs at 2.50 mW each in the drop analysis
+  NOTE ir_workload_slow: VDD: worst drop 13.5 mV (2.15% of 0.63 V) at (192.4, 23.3) um, g_lane\[2\].u_lane.u_state.u_macro
+  NOTE ir_workload_slow: VSS: worst drop 11.9 mV (1.89% of 0.63 V) at (144.6, 22.9) um, g_lane\[2\].u_lane.u_microcode.u_macro
+
+The analysis's total power was 29.7 mW on each rail.
+That leaves 0.85 points of the specification's 3%, or 5.4 mV, on the worse rail.
+Sign-off's ir check on the same database read 1.79% on VDD (12.5 mV) and 1.58% on VSS at the typical corner.
+The power breakdown by group was not printed on this run.
+
+A first try of the same command wrote its report, logs and notes under the checkout, in a folder named after the absolute path: the makefiles joined the working folder to each build folder (``$(CURDIR)/$(BACKEND)``), which holds only for a relative one.
+Those files were removed, and ``Makefile``, ``flow/backend.mk``, ``flow/scan.mk`` and ``flow/ir.mk`` now take ``$(abspath ...)`` of each folder and target.
+``make -n -B`` of ``signoff``, ``own-checks``, ``views-check views-driver`` and ``scan-flush``, and ``make -n`` of ``ir-drop``, printed the same commands before and after the change for the repository's relative folders, and the second try above, with absolute folders, wrote nothing under the checkout.
