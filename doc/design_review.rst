@@ -78,10 +78,10 @@ F1       Register-file bit i in column floor(40 i / 24)  high      Withdrawn: re
          the read and multiplier registers sits, and the
          slice check, which compares each flop with its
          own site only, cannot see it
-F2       Control pipeline registers (thread one-hot,     medium    Scripted as control words of their stage, packed   Trial T2 (runs/route-time.rst): the slice
-         target, neuron, shift and take of each stage,             and centred on the columns, with 10 rows taken     check after every stage and
-         171 flops in lane 0) have no scripted site                from the FIFO band (review of the control words,   ``make slice-check-def`` on its DEF, 7,632
-                                                                   below)                                             flops at 0.000 um
+F2       Control pipeline registers (thread one-hot,     medium    Scripted as control words of their stage, packed   Trial T2 and the closing run of release 1.1
+         target, neuron, shift and take of each stage,             and centred on the columns, with 10 rows taken     (runs/route-time.rst): the slice check after
+         171 flops in lane 0) have no scripted site                from the FIFO band (review of the control words,   every stage and ``make slice-check-def`` on
+                                                                   below)                                             the delivered DEF, 7,632 flops at 0.000 um
 F3       Nothing holds the thread contexts in the        medium    ``make density`` also measures the channel and     ``make density`` after placement and after the
          channel, so the placer may put them back in               the rows above the band; global placement caps     tree, in ``make signoff``
          the band                                                  the band at 50%

@@ -259,3 +259,10 @@ The models are optimistic by up to 4.9 ps for setup at the inputs and give every
 On trial T2 of release 1.1's code (runs/route-time.rst), ``make views-driver`` with ``VIEWS_CHECK_BUILD`` at T2's folder gave up to 6.2 ps for setup at the inputs, 5.7 ps at every output (max), -3.5 ps (min), and -1.4 to 2.6 ps for hold, so the integration notes keep 7 ps of setup margin and 3 ps of hold margin at the ports.
 ``make views-check`` on T2 passed at SS, TT and FF with a worst difference of 0.0 ps.
 The same run with ``VIEWS_DRIVER_TOLERANCE=2.0`` failed as it must, with FLW-0153 on 249 figures (73 setup, 88 max and 88 min).
+
+On release 1.1's build (the closing run of commit ec0185d, runs/route-time.rst), ``make views-check views-driver`` with ``VIEWS_CHECK_BUILD`` at that build folder (4 threads, beside the ``--release`` run) passed: the models were within 0.0 ps of flat timing at SS, TT and FF, and with the driver within 10 ps (worst 6.2 ps)::
+
+  NOTE liberty_driver_slow: slow: model within 10.0 ps of the flat block (worst 6.2 ps)
+
+Its report equals T2's line for line: up to 6.2 ps for setup at the inputs, -1.4 to 2.6 ps for hold, 5.7 ps early at every output (max) and 3.5 ps (min).
+The integration notes' margins of 7 ps for setup and 3 ps for hold rest on these figures.

@@ -6,40 +6,43 @@ It is written in SystemVerilog and hardened flat in ASAP7 at 900 MHz, with six S
 
 ![Routed neuron engine](runs/layout.png)
 
-The routed block from `make signoff` on commit 63a37be: the six SRAMs in grey along the south edge, bit-sliced flops in red, other flops in blue, clock gates in green and other cells in light grey.
+The routed block from `make signoff` on commit ec0185d (release 1.1): the six SRAMs in grey along the south edge, bit-sliced flops in red, other flops in blue, clock gates in green and other cells in light grey.
 
-**Release 1.0 is commit 63a37be.** The design is **signed off**: `make signoff` from a clean clone with an empty build folder, the run of 63a37be (Targets and results), gave SIGNOFF PASS with every own check passing and signoff/pending empty, and `signoff run signoff/neuron_engine.toml --release` on that build gave SIGNOFF PASS with 29 checks passed, the record of runs/signoff.csv among them (runs/closure-pass.rst, Second closing run).
-Main has since moved on toward release 1.1 (Status), and 63a37be stays buildable as it is: check it out and run `make signoff`.
+**Release 1.1 is commit ec0185d.** The design is **signed off**: `make signoff` from a clean clone of ec0185d with an empty build folder and the checkout untouched gave SIGNOFF PASS with every own check passing and signoff/pending empty, and `signoff run signoff/neuron_engine.toml --release` on that build, with runs/signoff.csv as that run recorded it, gave SIGNOFF PASS with 29 checks passed (runs/route-time.rst, Closing run of release 1.1).
+The recorded runs/signoff.csv and the run's records landed in the commits after ec0185d. Those commits change documents and records, and the makefiles now take the absolute path of each build folder, which leaves every command for the repository's own relative folders as it was (runs/ir-drop.rst, On release 1.1's closing run).
+Release 1.1 puts every stage register's control fields on scripted sites, and its detailed route ends at zero markers by itself.
+
+Release 1.0 is commit 63a37be, signed off by its own closing run (runs/closure-pass.rst, Second closing run), and it stays buildable as it is: check it out and run `make signoff`.
 What stays open is listed under Status.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit 63a37be with an empty build folder, at 8 threads, 4 h 42 min in all (runs/closure-pass.rst, Second closing run).
-The run started on 9cfc17e, and its checkout was moved to 2aa9311, 19aa3ca and 63a37be, each time before the stage that reads the changed files (`flow/eco.tcl`, then signoff/pending); make redoes a stage whose inputs' content changed, so the run is that of 63a37be.
-Sign-off's figures are in runs/signoff.csv.
+Release 1.1's figures come from `make signoff` on a clean clone of commit ec0185d with an empty build folder, at 8 threads, 3 h 24 min in all, on a machine that ran nothing else (runs/route-time.rst, Closing run of release 1.1).
+Release 1.0's come from `make signoff` on a clean clone of commit 63a37be, at 8 threads, 4 h 42 min in all; that run started on 9cfc17e, and its checkout was moved to 2aa9311, 19aa3ca and 63a37be, each time before the stage that reads the changed files (runs/closure-pass.rst, Second closing run).
+Sign-off's figures are in runs/signoff.csv, recorded by release 1.1's run.
 
-| Target | Specification | Measured | Stage |
-| --- | --- | --- | --- |
-| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup +32.9 ps in mode func at SS (sign-off), +29.9 ps in the flow's final report; over 5 ns in mode shift | routed, extracted |
-| Hold at SS and FF | no negative slack | hold +8.8 ps at FF, +29.4 ps at SS, +18.2 ps at TT (sign-off) | routed, extracted |
-| Placed cells | about 50,000 | 52,064, plus 2,685 taps and end caps and 6 SRAMs | routed |
-| Lanes | 2 to 4, planned 3 | 3 | synthesis |
-| Timestep of a 20-microword model | at most 5,200 cycles | 5,141 cycles | RTL bench |
-| Outline | 2:1, long side east-west | core 199.152 x 99.360 um, die 203.472 x 103.680 um (21,096 um2) | floorplan, fixed at RTL freeze |
-| Starting utilization | 54% | 53.6% (61.7% after routing) | floorplan |
-| Clock insertion | at most 350 ps | 319.3 ps slow, 251.5 ps typical, 215.7 ps fast | routed, extracted |
-| Clock skew | at most 80 ps | 53.7 ps slow, 48.2 ps typical, 46.7 ps fast | routed, extracted |
-| Port registers from the mean | within 55 ps | 24.0 ps slow, 25.4 ps typical, 27.2 ps fast | routed, extracted |
-| SLVT share | at most 32% of cells | 9.2% (4,769 of 52,064) | routed |
-| Bit-slice sites | within 2 um | 0.000 um for 7,110 flops after every stage | routed |
-| Scan | eight chains, full scan | 8 chains of 1,440 to 1,481 flops, all flushed on the final netlist | routed |
-| Routing | no overflow, no marker, signals on M1 to M7 | no overflow at global route; 84 router markers after 12 iterations, all but 3 on the clock trunk's double-width wires; 0 after the ECO routed the trunk again at normal width; passes in sign-off | detailed route and ECO |
-| Electrical | slew, capacitance and fanout limits | passes in sign-off (worst slew 306.6 ps at SS against 320 ps) | routed, extracted |
-| Static IR drop | within 3% per rail | 1.80% (12.6 mV) on VDD and 1.59% on VSS in sign-off (typical corner); 2.16% and 1.90% at the slow corner in `make ir-drop`, both with the workload's activity over the M9 pins | routed, extracted |
-| DRC, LVS | no marker, no short | both pass in sign-off | routed |
-| Coverage | 90% of lines and branches | 100% (572 of 572) and 100% (236 of 236) | RTL bench |
-| Mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control | RTL bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 6 not applicable, signoff/pending empty | whole run |
+| Target | Specification | Release 1.1 (ec0185d) | Release 1.0 (63a37be) | Stage |
+| --- | --- | --- | --- | --- |
+| Clock | 1111 ps (900 MHz) at SS, 0.63 V, 100 C | setup +31.7 ps in mode func at SS (sign-off), +32.8 ps in the flow's final report; over 5.3 ns in mode shift | setup +32.9 ps (sign-off), +29.9 ps (flow); over 5 ns in mode shift | routed, extracted |
+| Hold at SS and FF | no negative slack | hold +8.1 ps at FF, +24.9 ps at SS, +17.4 ps at TT (sign-off) | +8.8 ps at FF, +29.4 ps at SS, +18.2 ps at TT | routed, extracted |
+| Placed cells | about 50,000 | 51,806, plus 2,685 taps and end caps and 6 SRAMs | 52,064 | routed |
+| Lanes | 2 to 4, planned 3 | 3 | 3 | synthesis |
+| Timestep of a 20-microword model | at most 5,200 cycles | 5,141 cycles | 5,141 cycles | RTL bench |
+| Outline | 2:1, long side east-west | core 199.152 x 99.360 um, die 203.472 x 103.680 um (21,096 um2) | the same | floorplan, fixed at RTL freeze |
+| Starting utilization | 54% | 53.6% (61.6% after routing) | 53.6% (61.7%) | floorplan |
+| Clock insertion | at most 350 ps | 320.3 ps slow, 252.8 ps typical, 216.6 ps fast | 319.3, 251.5, 215.7 ps | routed, extracted |
+| Clock skew | at most 80 ps | 58.4 ps slow, 51.5 ps typical, 48.9 ps fast | 53.7, 48.2, 46.7 ps | routed, extracted |
+| Port registers from the mean | within 55 ps | 26.7 ps slow, 26.8 ps typical, 27.8 ps fast | 24.0, 25.4, 27.2 ps | routed, extracted |
+| SLVT share | at most 32% of cells | 9.2% (4,776 of 51,806) | 9.2% (4,769 of 52,064) | routed |
+| Bit-slice sites | within 2 um | 0.000 um for 7,632 flops, the stage registers' control fields among them, after every stage and in the delivered DEF | 0.000 um for 7,110 flops; the control fields were not scripted | routed |
+| Scan | eight chains, full scan | 8 chains of 1,453 to 1,479 flops, all flushed on the final netlist | 8 chains of 1,440 to 1,481 flops | routed |
+| Routing | no overflow, no marker, signals on M1 to M7 | no overflow at global route; 0 router markers after iteration 7, with no reroute in the ECO; passes in sign-off | 84 markers after 12 iterations, 0 after the ECO routed the clock trunk again | detailed route and ECO |
+| Electrical | slew, capacitance and fanout limits | passes in sign-off (worst slew 273.7 ps at SS against 320 ps) | passes (306.6 ps) | routed, extracted |
+| Static IR drop | within 3% per rail | 1.79% (12.5 mV) on VDD and 1.58% on VSS in sign-off (typical corner); 2.15% and 1.89% at the slow corner in `make ir-drop`, both with the workload's activity over the M9 pins | 1.80% and 1.59% in sign-off; 2.16% and 1.90% at SS in `make ir-drop` | routed, extracted |
+| DRC, LVS | no marker, no short | both pass in sign-off | both pass | routed |
+| Coverage | 90% of lines and branches | 100% (572 of 572) and 100% (236 of 236) | the same | RTL bench |
+| Mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control | the same | RTL bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed with `--record`, 29 with `--release`; signoff/pending empty | the same | whole run |
 
 ## Using the repository
 
@@ -84,34 +87,28 @@ build/ holds every result and is not committed; make it a link to a cache folder
 
 ## Status
 
-Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), timing closure to sign-off, and the hand-off views and notes with release 1.0.
-
-In progress: release 1.1, with every stage register on its scripted site and a route that ends clean by itself (runs/route-time.rst).
-Main carries its changes from commit 1808136; the figures above are still release 1.0's, since no closing run of 1.1 has yet been made.
+Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), timing closure to sign-off, the hand-off views and notes with release 1.0, and release 1.1 with every stage register on its scripted site and a route that ends clean by itself (runs/route-time.rst).
 
 RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), also a goal of the locked limits.
 
-Timing closure: the second closing run signs off (runs/closure-pass.rst).
+Timing closure (release 1.0): the second closing run signs off (runs/closure-pass.rst).
 The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold.
-The band fell from 74% to 54% after placement and from 81% to 60% after the tree, and the router went from 23,110 markers after its first iteration to 84 after its thirteenth; 81 of those were rectangle-only markers on the trunk's double-width wires, and the ECO's reroute of the trunk left none.
-The first closing run (commit 1f02fba) missed setup by 3.7 ps at SS on paths from `rt_out_ready`: its ECO took the port budgets before the extracted parasitics and put three hold buffers on those paths. The second closing run's ECO reads the constraints again after the parasitics and keeps a 25-ps setup margin during hold repair; sign-off reads +32.9 ps of setup and +8.8 ps of hold, above the first pass's +24.8 and +4.7 ps.
+The first closing run (commit 1f02fba) missed setup by 3.7 ps at SS on paths from `rt_out_ready`: its ECO took the port budgets before the extracted parasitics and put three hold buffers on those paths. The second closing run's ECO reads the constraints again after the parasitics and keeps a 25-ps setup margin during hold repair.
 
-Hand-off: doc/integration.rst holds the integration notes with the figures of the second closing run; `make views` delivers GDS, LEF, netlist, DEF with the bit-slice sites, the SDC of each mode, and a late and an early Liberty model and SPEF at SS, TT and FF; `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
-On the release build, `make views-check` found the late and early models within 0.0 ps of flat timing at every port at SS, TT and FF (tolerance 2 ps), and `make slice-check-def` found all 7,110 bit-sliced flops of the delivered DEF at their sites (0.000 um) (Liberty models against the flat block).
-With a BUFx4 driving `clk` and every input at SS (`make views-driver`), the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at the outputs on the release build, and up to 6.2 ps and 5.7 ps on trial T2 of 1.1's code, so the integration notes keep 7 ps of setup margin and 3 ps of hold margin at the ports.
-The top reads the models with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
-
-Release 1.1, so far (runs/route-time.rst):
+Release 1.1 (runs/route-time.rst):
 - The control fields of stages 1 to 7 (valid, thread, neuron, take, target, shift, round, branch, destination, the operation and write-back flags) are packed into words of their stage, centred on the 40 columns and stacked in stage order, 96 words a lane on 183 rows; the FIFO band gives up 10 rows for them. The sites file, the slice check after every stage and `make slice-check-def` cover them. Review finding F2 is fixed, and the review of the control words is in doc/design_review.rst (G1 to G13).
 - The register file's multiplexer cells (OA33x2, OAI22x1, OA22x2) keep a free site on each side, global placement's cap reaches over the FIFO rows, the clock trunk has double spacing at the normal width from global route, and hold repair after the tree and at global route keeps 25 ps of setup.
-- In trial T2 (the code of 1808136, in a reused build folder), the router reached zero markers after iteration 7 by itself in 5,929 s, against 7,219 s and 84 markers on 1.0, and the ECO found +32.8 ps of setup and +8.1 ps of hold on extracted parasitics and changed nothing (376 s, against 3,395 s). The densest 10 x 10 um window after the tree was 90.0% against 92.5%.
-- `signoff run` on T2's build, without `--record`, gave SIGNOFF PASS with 29 checks passed: setup +31.7 ps at SS, hold +8.1 ps, IR drop 1.79% and 1.58%, 47.3 mW, mutants 100% and 90%. All 7,632 scripted flops were at their sites (0.000 um) after every stage and in the delivered DEF.
-- A clean clone of e91457f started `make signoff`, reproduced T2's notes through global route and the router's 21,509 markers after iteration 0 exactly, and was stopped in iteration 1, before landing; it is not a closing run. Its commit also carries the ECO date fault that commit 20e1208 fixes (runs/route-time.rst).
+- In the closing run the router reached zero markers after iteration 7 by itself, and `detailed_route` took 6,058 s, against 7,304 s and 84 markers on 1.0. The ECO found +32.8 ps of setup and +8.1 ps of hold on extracted parasitics and changed nothing (317 s, against 3,395 s). The whole `make signoff` took 3 h 24 min, against 4 h 42 min.
+- The closing run repeated trial T2 (the code of 1808136, in a reused build folder) exactly, stage by stage.
+
+Hand-off: doc/integration.rst holds the integration notes with the figures of release 1.1's closing run; `make views` delivers GDS, LEF, netlist, DEF with the bit-slice sites, the SDC of each mode, and a late and an early Liberty model and SPEF at SS, TT and FF; `make slice-check-def` checks a DEF handed back; the egress fairness bound is in doc/interface.rst (Outbound flits) and the bench checks it (runs/egress-fairness.rst); CI runs the bench and the flow side by side.
+On release 1.1's build, `make views-check` found the late and early models within 0.0 ps of flat timing at every port at SS, TT and FF (tolerance 2 ps), and `make slice-check-def` found all 7,632 scripted flops of the delivered DEF at their sites (0.000 um).
+With a BUFx4 driving `clk` and every input at SS (`make views-driver`), the models were up to 6.2 ps optimistic for setup at the inputs, up to 2.6 ps optimistic for hold, and 5.7 ps early at the outputs on release 1.1's build (4.9 ps and 5.8 ps on release 1.0's), so the integration notes keep 7 ps of setup margin and 3 ps of hold margin at the ports.
+The top reads the models with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
 
 Open:
-- Release 1.1 needs its closing run: `make signoff` from a clean clone of one commit at 20e1208 or later, untouched, then `signoff run --release`, the views-driver figures of that build in the integration notes, and the README's table from that run.
-- The router took 5,929 s in trial T2, 9 minutes over the aim of 90 minutes; iterations 0 to 2 still take 4,409 s over the register file's rows (runs/route-time.rst).
-- The densest 10 x 10 um window of the band after the tree is about 90%, against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout-t2.png).
+- The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
+- The densest 10 x 10 um window of the band after the tree is about 90% (90.0%, 89.4% and 89.3% in lanes 0 to 2), against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout.png).
 - CI's time depends on the machine's load: 19 minutes on a clean clone of 797f701 on an idle machine, 22 minutes beside a detailed route, against the aim of 20.
 - The SRAMs have a typical view only; every figure whose path passes through an SRAM is an estimate.
 - Sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not (runs/ir-drop.rst).
