@@ -50,7 +50,7 @@ The test command, which CI runs from a clean checkout:
 
     make -j 3 --output-sync=target ci
 
-On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. On a clean clone of 1808136 it passed in 1,327 s (22 minutes) beside a detailed route, and on 797f701 in 1,150 s (19 minutes) with the machine otherwise idle. The aim is 20 minutes; global placement takes 9.6 to 16 minutes of it, depending on the machine's load.
+On a clean clone of commit f52ed6b (the code of 63a37be) it took 989 s (16.5 minutes) with an empty HOME, beside a 4-thread views check; on 63a37be it took 1,444 s (24 minutes) while the machine also ran that commit's sign-off, and CI's own run of 9cfc17e passed in 1,240 s. On a clean clone of 1808136 it passed in 1,327 s (22 minutes) beside a detailed route, on 797f701 in 1,150 s (19 minutes) with the machine otherwise idle, and on 7b06ac5, whose makefiles take the absolute path of each build folder, in 1,196 s (20 minutes) with the machine otherwise idle. The aim is 20 minutes; global placement takes 9.6 to 16 minutes of it, depending on the machine's load.
 It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --only lock,design,bench,coverage,mutants` (4 threads), the four-state reset test, the flow through global placement with its checks and their self-test (the floorplan check among them, 8 threads), and `signoff run --early` on the placed database; the bench and the flow run side by side.
 
 | Command | What it does |
@@ -109,7 +109,7 @@ The top reads the models with `read_liberty -max` and `-min` and sets the engine
 Open:
 - The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
 - The densest 10 x 10 um window of the band after the tree is about 90% (90.0%, 89.4% and 89.3% in lanes 0 to 2), against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout.png).
-- CI's time depends on the machine's load: 19 minutes on a clean clone of 797f701 on an idle machine, 22 minutes beside a detailed route, against the aim of 20.
+- CI's time depends on the machine's load: 19 to 20 minutes on clean clones of 797f701 and 7b06ac5 on an idle machine, 22 minutes beside a detailed route, against the aim of 20.
 - The SRAMs have a typical view only; every figure whose path passes through an SRAM is an estimate.
 - Sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not (runs/ir-drop.rst).
 
