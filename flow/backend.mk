@@ -47,7 +47,7 @@ define backend_stage
 endef
 
 # Clock tree, timing repair and legalisation
-$(BACKEND)/4_cts.stamp: $(BACKEND_INPUT) $(BACKEND_SITES) flow/setup.tcl flow/cts.tcl flow/slice_check.tcl \
+$(BACKEND)/4_cts.stamp: $(BACKEND_INPUT) $(BACKEND_SITES) flow/setup.tcl flow/cts.tcl flow/scan_reorder.tcl flow/slice_check.tcl \
 		flow/config.mk $(SDC) FORCE
 	$(stamp)
 $(BACKEND)/4_cts.odb: $(BACKEND)/4_cts.stamp
@@ -115,10 +115,13 @@ $(BACKEND)/6_final.gds: $(BACKEND)/6_final.def
 	mv $(BACKEND)/6_1_merged.gds $@
 
 # Flush every chain of the final netlist, hold buffers and clock tree included
-$(BACKEND)/6_final_flush.log: $(BACKEND)/6_final.v $(SCAN_BUILD)/chains.tsv tests/scan/run.sh tests/scan/flush_tb.sv \
+$(BACKEND)/4_cts_chains.tsv: $(BACKEND)/4_cts.odb
+	@test -f $@
+
+$(BACKEND)/6_final_flush.log: $(BACKEND)/6_final.v $(BACKEND)/4_cts_chains.tsv tests/scan/run.sh tests/scan/flush_tb.sv \
 		tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
 	@rm -f $@
-	tests/scan/run.sh --netlist $(BACKEND)/6_final.v --chains $(SCAN_BUILD)/chains.tsv \
+	tests/scan/run.sh --netlist $(BACKEND)/6_final.v --chains $(BACKEND)/4_cts_chains.tsv \
 		--threads $(SCAN_THREADS) --build $(BACKEND)/final_flush 2>&1 | tee $@.part
 	@mv $@.part $@
 final-flush: $(BACKEND)/6_final_flush.log
@@ -196,3 +199,20 @@ slice-check-def-selftest: $(SLICE_DEF) $(SLICE_SITES)
 	elif grep -q "FLW-0072" $(BACKEND)/slice_break/check.log; then \
 		echo "slice check selftest: failed with $$name moved 3 um, as it must"; \
 	else echo "slice check selftest: failed for another reason ($(BACKEND)/slice_break/check.log)"; exit 1; fi
+
+# Hold cells by class, and hold slack at the register inputs, of one stage
+# at one corner: a measurement (flow/report_hold.tcl). The final database is
+# read with its extracted parasitics, the others with placement estimates.
+# It reads the stage's database as it stands and builds nothing, so that
+# it can measure a finished build in another folder.
+HOLD_STAGE  ?= 6_final
+HOLD_CORNER ?= fast
+.PHONY: hold-report
+hold-report:
+	@test -f $(BACKEND)/$(HOLD_STAGE).odb || { echo "hold report: no $(BACKEND)/$(HOLD_STAGE).odb"; exit 1; }
+	@mkdir -p $(BACKEND)/reports
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_hold.tcl \
+		RUN_LOG_NAME_STEM=hold_$(HOLD_STAGE)_$(HOLD_CORNER) FLOW_STAGE=hold_report CORNERS=$(HOLD_CORNER) \
+		HOLD_REPORT_INPUT=$(abspath $(BACKEND))/$(HOLD_STAGE).odb \
+		HOLD_REPORT_SPEF=$(if $(filter 6_final,$(HOLD_STAGE)),$(abspath $(BACKEND))/6_final.spef) \
+		HOLD_REPORT=$(abspath $(BACKEND))/reports/hold_$(HOLD_STAGE)_$(HOLD_CORNER)
