@@ -2,6 +2,7 @@
 
 module input_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   // beats from the ingress
   input  logic        beat_valid,
@@ -35,13 +36,23 @@ module input_fifo (
 
   assign push = beat_valid & (count_q != 4'd8);
 
-  // entries, written at the one-hot write pointer
+  // entries, written at the one-hot write pointer, each behind its own gate
   for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
     logic [45:0] entry_q;
 
-    always_ff @(posedge clk) begin
-      if (push & write_q[i])
-        entry_q <= {beat_data[47:34], beat_data[31:0]};
+    assign entry_enable = push & write_q[i];
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {beat_data[47:34], beat_data[31:0]};
     end
 
     assign queue[i] = entry_q;

@@ -265,6 +265,8 @@ module lane #(
   logic        fetch_held_q;
   logic [31:0] fetch_hold_q;
 
+  logic        fetch_hold_clk;
+
   always_ff @(posedge clk) begin
     fetch_live_q <= issue;
     if (reset_q)
@@ -273,8 +275,17 @@ module lane #(
       fetch_held_q <= 1'b1;
     else if (!stall_q)
       fetch_held_q <= 1'b0;
-    if (stall_q & fetch_live_q)
-      fetch_hold_q <= microcode_rdata;
+  end
+
+  clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (stall_q & fetch_live_q),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_hold_clk)
+  );
+
+  always_ff @(posedge fetch_hold_clk) begin
+    fetch_hold_q <= microcode_rdata;
   end
 
   // stage 1 to 2
@@ -487,6 +498,8 @@ module lane #(
     endcase
   end
 
+  logic        state_hold_clk;
+
   always_ff @(posedge clk) begin
     state_live_q <= state_pipe_ce & !s3_store_q;
     if (reset_q)
@@ -495,8 +508,17 @@ module lane #(
       state_held_q <= 1'b1;
     else if (!stall_q)
       state_held_q <= 1'b0;
-    if (stall_q & state_live_q)
-      state_hold_q <= state_field;
+  end
+
+  clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (stall_q & state_live_q),
+    .scan_en   (scan_en),
+    .gated_clk (state_hold_clk)
+  );
+
+  always_ff @(posedge state_hold_clk) begin
+    state_hold_q <= state_field;
   end
 
   assign state_value = state_held_q ? state_hold_q : state_field;
@@ -585,6 +607,7 @@ module lane #(
 
   spike_fifo u_spikes (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (reset_q),
     .push      (spike_push),
     .push_data ({s6_neuron, payload}),
@@ -599,6 +622,7 @@ module lane #(
   // input FIFO and index check
   input_fifo u_beats (
     .clk            (clk),
+    .scan_en        (scan_en),
     .reset          (reset_q),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
@@ -618,14 +642,25 @@ module lane #(
   logic        cfg_rvalid_q;
   logic [63:0] cfg_rdata_q;
 
+  logic        cfg_rdata_clk;
+
   always_ff @(posedge clk) begin
     cfg_live_q <= cfg_read;
     if (reset_q)
       cfg_rvalid_q <= 1'b0;
     else
       cfg_rvalid_q <= cfg_live_q;
-    if (cfg_live_q)
-      cfg_rdata_q <= state_rdata;
+  end
+
+  clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (cfg_live_q),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_rdata_clk)
+  );
+
+  always_ff @(posedge cfg_rdata_clk) begin
+    cfg_rdata_q <= state_rdata;
   end
 
   assign cfg_rvalid = cfg_rvalid_q;

@@ -2,6 +2,7 @@
 
 module spike_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        push,
   input  logic [23:0] push_data,
@@ -20,13 +21,23 @@ module spike_fifo (
   logic [23:0] queue [8];
   logic        take;
 
-  // entries, written at the one-hot write pointer
+  // entries, written at the one-hot write pointer, each behind its own gate
   for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
     logic [23:0] entry_q;
 
-    always_ff @(posedge clk) begin
-      if (push & write_q[i])
-        entry_q <= push_data;
+    assign entry_enable = push & write_q[i];
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
     end
 
     assign queue[i] = entry_q;

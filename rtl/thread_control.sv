@@ -66,12 +66,23 @@ module thread_control (
   logic [15:0] table_entry [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_table
+    logic        entry_enable;
+    logic        entry_clk;
     logic [15:0] entry_q;
 
-    always_ff @(posedge clk) begin
+    assign entry_enable = reset | (table_write & (table_index == 2'(k)));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (reset)
         entry_q <= 16'd0;
-      else if (table_write & (table_index == 2'(k)))
+      else
         entry_q <= table_data;
     end
 
