@@ -53,12 +53,22 @@ export GPL_TIMING_DRIVEN  = 1
 # setup repair stops at zero slack; hold waits for the clock tree
 export SETUP_SLACK_MARGIN = 0
 # hold repair after the tree and at global route aims this far (ps) above
-# zero, for the step from estimated to extracted parasitics
-export HOLD_MARGIN_PS = 15
+# zero: sign-off's +6 ps plus the step from estimated to extracted hold
+# slack, which was -3.1 ps at the first percentile on release 1.1
+# (runs/hold-power.rst); the ECO repairs the few beyond it at 6 ps
+export HOLD_MARGIN_PS = 9
 # and leaves setup at least this far (ps) above zero. Without it, hold
 # buffers on rt_out_ready took setup after the tree from +91.3 to +1.3 ps
 # in a trial with the control words scripted (runs/route-time.rst).
 export HOLD_SETUP_MARGIN_PS = 25
+
+# Clock tree
+
+# the tree builder's dummy loads, which balance a branch's load with a cell
+# that only draws clock power
+export CTS_DUMMY_LOADS = 1
+# walk each scan chain a clock leaf at a time after the tree (flow/scan_reorder.tcl)
+export SCAN_REORDER = 1
 
 # Detailed route
 

@@ -31,6 +31,10 @@ set_wire_rc -clock -layer M5
 # over the default of four. Root nets get no rule here, since repair then
 # stops on ODB-0445; the global route stage gives them one.
 set start [clock seconds]
+set dummy_loads {}
+if { !$::env(CTS_DUMMY_LOADS) } {
+  set dummy_loads -dont_use_dummy_load
+}
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -38,7 +42,8 @@ clock_tree_synthesis \
   -macro_clustering_size 16 \
   -macro_clustering_max_diameter 40 \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$dummy_loads
 note "clock_tree_synthesis took [expr { [clock seconds] - $start }] s"
 
 set_propagated_clock [all_clocks]
@@ -219,6 +224,10 @@ unset_dont_use $other_vt
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency
+
+# Order the chains by clock leaf, then repair hold on the new order
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
 
 # Port budgets count from the built tree: read the SDC again
 set ::clock_tree_built 1
