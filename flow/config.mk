@@ -61,6 +61,11 @@ export HOLD_MARGIN_PS = 9
 # buffers on rt_out_ready took setup after the tree from +91.3 to +1.3 ps
 # in a trial with the control words scripted (runs/route-time.rst).
 export HOLD_SETUP_MARGIN_PS = 25
+# Hold repair alone may use the delay cells, which the list of cells that
+# the flow may not use bars with every *xp* cell. One HB4xp67 stands for
+# several BUFx2: on release 1.2's first placement, hold cells after the
+# tree fell from 1,584 to 1,060 (runs/hold-power.rst, trial B).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Clock tree
 

@@ -244,9 +244,13 @@ set before [sta::network_leaf_instance_count]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 note "setup repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 unset_case_analysis [get_ports scan_en]
+# Free the delay cells for hold repair only
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $hold_cells
 set before [sta::network_leaf_instance_count]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) -verbose
 note "hold repair: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
+set_dont_use $hold_cells
 
 detailed_placement
 optimize_mirroring

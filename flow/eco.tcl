@@ -154,9 +154,13 @@ unset_case_analysis [get_ports scan_en]
 # closing run's routed database, without the setup margin here, took the
 # worst setup slack at SS from +36.6 ps to +0.2 ps with 21 hold buffers.
 set hold_margin 6
+# Free the delay cells for hold repair only
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $hold_cells
 set before [sta::network_leaf_instance_count]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 note "hold repair at a margin of $hold_margin ps: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
+set_dont_use $hold_cells
 
 # Report after repair, as repair saw it
 note "after repair, before placement:"
