@@ -157,3 +157,28 @@ G12      Plan and script text stale or wrong (87 words,  low       Corrected    
 G13      A global placement left running from an         low       Runs are stopped by process group before a build   Not a run
          earlier trial wrote into the trial's folder               folder is reused
 ======== =============================================== ========= ================================================== ==============================================
+
+Review of the clock gates and scan order
+----------------------------------------
+
+While release 1.2's first full build ran, the requirements and the changed plan alone were read, hunting failing cases in its clocking, scan and RTL freeze sections.
+The change it read gave the registers that load rarely their own clock gates in the one level of gates, and ordered each scan chain by clock leaf after the tree.
+
+======== =============================================== ========= ================================================== ==============================================
+Finding  Failing case                                    Severity  Fix or reason for none                             Covered by
+======== =============================================== ========= ================================================== ==============================================
+C1       The "thread table" is not defined, and the      medium    Named as the model table's four entries, which     Not a run
+         thread contexts already have gates: a second              only configuration writes. Its flops had no gate
+         gate below them would make a second level                 (0.190 mW, no change at the workload)
+C2       The freeze accepts a reason from a sign-off     medium    The reason is sign-off's per-instance power of     Bench, coverage and mutants on the changed RTL
+         report, the review table or a failing test,               release 1.1 (2,208 flops held in over 99.6% of     (runs/hold-power.rst)
+         and the change cited neither                              cycles, 2.37 mW), entered here and in the plan
+C3       Which clock "arrives no later" can swap         low       None in the order: it is a preference only, and    Hold at SS and FF in sign-off
+         between SS and FF, so a hop chosen as early               hold repair after the reorder runs at both
+         at one corner is late at the other                        corners
+C4       An ECO that adds or removes a scan flop leaves  low       None: the flush then fails on the stale order,     The scan flush of the final netlist and its
+         the order written after the tree stale                    and such an ECO must write the order again         selftest (a chain that skips a flop fails)
+C5       The plan's cell estimate (51,000 for three      low       Open: the estimate is not restated; placed cells   Placed cells in the README's table
+         lanes) is from the first synthesis and the                of each release stand in the README's table
+         overhead does not scale with lanes
+======== =============================================== ========= ================================================== ==============================================

@@ -235,11 +235,16 @@ Clocking, scan and power
 The clock tree runs a trunk from the pin to the middle of the lanes, then balanced branches into each lane, with the SRAM clock pins on the register tree.
 The trunk and the branches above the clock gates are routed on M4 to M7 at double spacing and normal width, since double-width wires break the rectangle-only rule of M2 to M6 where they meet a via.
 Clock gates are placed per register-file word, per accumulator, per thread context and per pipeline stage, in one level only.
+Registers that load rarely have gates of their own in the same level: each entry of the input FIFO and of the spike FIFO, each of the four entries of the model table, which only configuration writes, the configuration read data and the fetch and state hold registers.
+Without them these 2,208 flops were clocked every cycle and changed in under 0.4% of cycles at the workload, 2.37 mW of release 1.1's 16.95 mW of logic power (runs/hold-power.rst).
 The enable of each gate folds in every term, so that every gated branch sits at the same depth below the tree.
 Only the gates of reset flops have the lane reset in their enable: the register-file and accumulator gates stay closed during reset.
 Clock buffers and gates are LVT, and every gate's test enable is ``scan_en``.
 
 Full scan uses eight chains of about equal length, stitched by location after placement, each starting at its ``scan_in`` pin and ending at its ``scan_out`` pin on the west edge.
+Once the tree is built, each chain keeps its flops, its first and its last, and the flops between are ordered one clock leaf net at a time, nearest first, preferring a next leaf whose clock arrives no later.
+A shift path between flops on one leaf needs little hold repair, while a hop to a later leaf needs the most.
+The final flush reads the order after the tree.
 Flops are mapped to DFFHQN and swapped for SDFH by script, and none has an asynchronous reset.
 
 Signals route on M1 to M7.
@@ -252,6 +257,6 @@ The engine is one flat level, so the timing that the sign-off command reports is
 RTL freeze
 ----------
 
-The RTL is frozen at commit b992cd8, and rtl/ has not changed since.
+The RTL was frozen at commit b992cd8 and changed once since, at commit d2506f5, to add the gates of the registers that load rarely, with sign-off's power report of release 1.1 as its reason (doc/design_review.rst, C2); every name that the limits and the floorplan scripts use is kept.
 The outline is fixed with it: core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), a 2:1 rectangle with the long side east-west, from 54% starting utilization.
 After the freeze, an RTL change needs a reason from a sign-off report, the review table or a failing test, and the commit that makes it gives that reason.
