@@ -1,0 +1,211 @@
+Hold cells and power of release 1.1
+===================================
+
+Release 1.1 (commit ec0185d) spends 3,335 of its 51,806 placed cells on hold repair and 16.949 mW at TT with the workload on its logic, against 30.336 mW for the six SRAMs.
+This record measures both on a rebuild of that release, names the causes, and gives the fixes and the first build with them.
+
+The rebuild ran ``make signoff`` on a clean clone of ec0185d with an empty build folder, at 8 threads, in 4,931 s, and ended in SIGNOFF PASS with every own check passing.
+Its figures equal the closing run's: 51,806 placed cells, 47.285 mW, hold +8.1 ps at FF and setup +31.7 ps at SS.
+
+Power by group
+--------------
+
+``flow/report_power.py`` sorts sign-off's per-instance power (``power/instances.tsv``, TT with the workload's activity) into groups, and reads the annotated activity for each flop's clock duty::
+
+  group                              cells  internal switching  leakage    total
+  SRAMs                                  6    14.521     0.042    0.773   15.336
+  flops                              11687     5.831     0.341    0.033    6.205
+  clock-tree buffers and wires        1288     2.915     2.805    0.011    5.730
+  other logic                        34828     1.698     2.644    0.076    4.419
+  clock-tree dummy loads               407     0.330     0.000    0.002    0.331
+  clock gates                          261     0.125     0.030    0.001    0.156
+  hold cells                          3335     0.058     0.049    0.000    0.107
+  SRAMs, added by sign-off               6                                15.000
+  logic (all but the SRAMs): 16.949 mW
+  leakage of the logic by threshold (mW): LVT 0.049, RVT 0.003, SLVT 0.070
+
+Flops are most of it, and most of the flops' power is the internal power of the clock pin.
+4,415 flops are clocked in every cycle and draw 5.444 mW, while the 7,272 behind gates draw 0.761 mW::
+
+  every cycle    4415 flops   5.444 mW
+  10 to 50%      1704 flops   0.261 mW
+  1 to 10%       1536 flops   0.222 mW
+  under 1%       4032 flops   0.278 mW
+
+Of the flops clocked every cycle, six register groups change in under 0.4% of cycles.
+They are clocked and hold their value in over 99.6% of cycles:
+
+=============================================== ===== ======= ================= ==========
+Register group (three lanes)                    Flops mW      Changes per cycle Held share
+=============================================== ===== ======= ================= ==========
+``u_beats.g_entry[*].entry_q`` (input FIFO)     1,104 1.171   0.0015            0.999
+``u_spikes.g_entry[*].entry_q`` (spike FIFO)    576   0.606   0.0006            0.999
+``cfg_rdata_q``                                 192   0.216   0.0032            0.997
+``u_threads.g_table[*].entry_q``                168   0.190   0.0000            1.000
+``fetch_hold_q``                                96    0.108   0.0000            1.000
+``state_hold_q``                                72    0.081   0.0000            1.000
+All six                                         2,208 2.372
+=============================================== ===== ======= ================= ==========
+
+The existing gates' enable duty at the workload: 21 stage gates 1.000, 24 accumulator gates 0.016, 192 register-file word gates 0.005 (0.000 to 0.011), 24 thread-context gates 0.132.
+The stage gates are open in every cycle of the workload, as the pipeline never stalls in it.
+The clock tree's buffers and wires (5.730 mW) follow from the sinks below them, and the 407 dummy loads that the tree builder adds to balance branches draw 0.331 mW and occupy 407 placed cells.
+Leakage is 0.122 mW of the logic in all, so Vt recovery has little to win at TT.
+
+Hold cells by class
+-------------------
+
+``make hold-report`` times the final database with its extracted parasitics at FF and follows each chain of hold cells to the pin that it repairs::
+
+  NOTE hold_report: parasitics: extracted, corner fast
+  NOTE hold_report: hold cells: 3335
+
+Every hold cell is a BUFx2_ASAP7_75t_R (0.073 um2).
+3,114 were added after the tree at a margin of 15 ps, and 221 at global route.
+The last column estimates, for each class, how many cells the chains would need to reach sign-off's own +6 ps on the extracted wires: for each chain, the slack without the chain, less 6 ps, over the delay of one of its cells.
+
+=========== ========================================== ===== ======== ======== ===================
+Class       Cause                                      Cells Area um2 Power uW Needed at +6 ps
+=========== ========================================== ===== ======== ======== ===================
+Scan input  Launch and capture on different gates      1,036 75.5     6.1      468
+Scan input  Same gate, different leaf net              902   65.8     10.1     146
+Scan input  Same leaf net                              42    3.1      5.5      0
+Scan input  Through logic                              38    2.8      0.0      29
+Functional  Register to register, through logic        901   65.7     58.1     462
+Input port  Minimum input delay of 0 ns                 294   21.4     6.4      183
+SRAM pin    SRAM inputs                                122   8.9      21.2     101
+All                                                    3,335 243.1    107.3    1,389
+=========== ========================================== ===== ======== ======== ===================
+
+About 1,950 of the cells come from the 15 ps margin rather than from sign-off's figure.
+The scan classes alone hold 2,018 cells, because chains stitched by location before the tree hop from leaf to leaf: 2,658 leaf changes along the chains, 1,315 of them to a later clock.
+
+The margin was compared with the step that it covers.
+Over the 13,022 register pins with a hold slack under 30 ps at FF, the slack on the extracted final database less the estimate after the tree was -3.1 ps at the first percentile, -0.8 at the fifth, -0.5 at the tenth, +0.4 at the median and +6.1 at the ninetieth.
+Sign-off's +6 ps plus 3 ps for the step gives the 9 ps margin of 1.2, and the routed ECO repairs the few pins beyond it at 6 ps.
+
+Fixes
+-----
+
+Each fix goes to a cause above.
+
+=============================== ========================================================= ===========================================
+Cause                           Fix                                                       Where
+=============================== ========================================================= ===========================================
+Rarely loaded registers clocked A clock gate for each FIFO entry, thread-table entry, and  ``rtl/input_fifo.sv``, ``rtl/spike_fifo.sv``,
+every cycle                     the configuration read, fetch hold and state hold         ``rtl/thread_control.sv``, ``rtl/lane.sv``
+                                registers, in the one level of gates
+Scan chains hop between leaves  Chains ordered one clock leaf at a time after the tree,   ``flow/scan_reorder.tcl``, sourced by
+                                preferring a leaf that is clocked no later                ``flow/cts.tcl``
+Hold margin of 15 ps            9 ps after the tree and at global route                   ``HOLD_MARGIN_PS`` in ``flow/config.mk``
+=============================== ========================================================= ===========================================
+
+The RTL change keeps every register, module and instance name that the limits and the floorplan scripts use.
+The locked bench passed unchanged on it, with a timestep of 5,141 cycles, and so did coverage (100% of lines and branches) and mutants (100%, control 90%, with the same two surviving control mutants as 1.1), in 205 s at 4 threads.
+The four-state reset test and its selftest passed.
+
+Trial on release 1.1's placement
+--------------------------------
+
+The clock-tree stage ran with the new flow on the rebuild's ``3_scan.odb`` (build folder ``build/tA``), to judge the scan order and the margin without the RTL change::
+
+  4_cts: scan order: leaf changes 2658 to 1141, of them to a later clock 1315 to 599, chain wire 20975 to 23296 um
+  4_cts: hold repair: 1429 cells added
+  4_cts: setup at slow: worst 35.7 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 5.3 ps
+
+=================================== ============ ==========
+After the tree                      Release 1.1  Trial
+=================================== ============ ==========
+Hold cells added                    3,114        1,429
+Leaf changes along the chains       2,658        1,141
+Chain wire                          20,975 um    23,296 um
+Setup at SS (estimated)             +40.6 ps     +35.7 ps
+Hold at FF (estimated)              +7.8 ps      +5.3 ps
+Cells                               54,262       52,577
+=================================== ============ ==========
+
+The chains grew by 11% in wire, which shift at 100 MHz does not notice.
+
+The rebuild's router reached zero markers after iteration 7, as the closing run did, but its counts differed from iteration 0 on (16,205, 3,366, 3,257, 127, 12, 3, 3, 0 against 21,509, 3,700, 3,442, 137, 12, 3, 3, 0) on this machine; its final figures were equal.
+
+First full build of 1.2 (attempt 1)
+-----------------------------------
+
+``make signoff`` ran on a clean clone of commit 760d230 (gated RTL, scan order by leaf, hold margin 9 ps), with an empty build folder, at 8 threads.
+Its flow reached the final database; the figures here are the flow's own, since sign-off was still running when this record was written::
+
+  4_cts: scan order: leaf changes 3032 to 1379, of them to a later clock 1519 to 767, chain wire 24489 to 26471 um
+  4_cts: hold repair: 1584 cells added
+  4_cts: setup at slow: worst 17.7 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst -35.5 ps
+  5_1_grt: hold repair: 134 cells added
+  5_3_eco: hold repair at a margin of 6 ps: 16 cells added
+  6_final: placed cells 45759, cell area 8450.7 um2, utilization 61.9%
+  6_final: setup at slow: worst 31.6 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 5.8 ps
+
+======================================= ========================= =========================
+Figure                                  Release 1.1 (rebuild)     Attempt 1 (760d230)
+======================================= ========================= =========================
+Hold cells (tree, global route, ECO)    3,114 + 221 + 0 = 3,335   1,584 + 134 + 16 = 1,734
+Placed cells                            51,806                    45,759
+Cell area                               8,949.3 um2               8,450.7 um2
+Densest 10 um window after the tree     90.0, 89.4, 89.3%         88.9, 89.9, 90.5%
+Router markers by iteration             16,205 to 0 after 7       20,728, 4,373, 3,587, 233,
+                                                                  18, 2, 0 after 6
+detailed_route                          2,094 s                   2,334 s
+ECO                                     147 s, no change          2,196 s, 16 cells
+Setup at SS, flow's final report        +32.8 ps                  +31.6 ps
+Hold at FF, flow's final report         +8.1 ps                   +5.8 ps
+======================================= ========================= =========================
+
+Attempt 1 misses the hold-cell target (1,734 against 1,667 or fewer), and its final hold at FF in the flow's report (+5.8 ps) is under the 6 ps that the ECO aims at.
+After the tree, hold repair stopped with the worst hold at -35.5 ps, and global route repaired the rest.
+
+Trial B: delay cells for hold repair (attempt 2)
+------------------------------------------------
+
+The platform's list of cells the flow may not use bars every ``*xp*`` cell, and so the HB delay cells.
+Trial B ran the clock-tree stage on attempt 1's ``3_scan.odb`` with HB1xp67 to HB4xp67 (RVT) freed for hold repair only::
+
+  4_cts: hold repair: 1060 cells added
+  4_cts: setup at slow: worst 12.4 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 7.2 ps
+
+Hold cells after the tree fell from 1,584 to 1,060, and repair reached +7.2 ps instead of stopping at -35.5 ps.
+Commit 015a69f frees them in the same way at global route and in the ECO.
+Its full build has not run yet, so the hold-cell count at sign-off, the route with the delay cells and the final setup are not known.
+
+Power of attempt 1
+------------------
+
+Sign-off's power step on attempt 1 had finished when this record was written, and ``flow/report_power.py`` read its per-instance power::
+
+  group                              cells  internal switching  leakage    total
+  SRAMs                                  6    14.521     0.070    0.773   15.364
+  other logic                        30147     1.670     2.636    0.071    4.378
+  clock-tree buffers and wires        1441     2.028     1.965    0.013    4.005
+  flops                              11687     3.558     0.352    0.033    3.943
+  clock-tree dummy loads               420     0.260     0.000    0.002    0.262
+  clock gates                          330     0.157     0.031    0.001    0.189
+  hold cells                          1734     0.027     0.024    0.000    0.051
+  logic (all but the SRAMs): 12.828 mW
+
+============================== =============== ===============
+Group (mW)                     Release 1.1     Attempt 1
+============================== =============== ===============
+Flops                          6.205           3.943
+Clock-tree buffers and wires   5.730           4.005
+Other logic                    4.419           4.378
+Clock-tree dummy loads         0.331           0.262
+Clock gates                    0.156           0.189
+Hold cells                     0.107           0.051
+Logic                          16.949          12.828
+============================== =============== ===============
+
+Flops clocked in every cycle fell from 4,415 (5.444 mW) to 2,207 (3.082 mW).
+The logic's power is 24% lower, against the target of 10%.
+On release 1.1 the same sum equalled sign-off's total less its SRAM power (47.285 - 30.336 = 16.949 mW); sign-off's own total for attempt 1 was not yet written, so the target is met on this reading only.
+
+Not measured
+------------
+
+Sign-off's verdict, hold and setup on attempt 1, and the hold classes of its final database, are not in this record.
+Dummy loads of the tree (``CTS_DUMMY_LOADS``) were not tried.

@@ -89,7 +89,7 @@ build/ holds every result and is not committed; make it a link to a cache folder
 
 Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), timing closure to sign-off, the hand-off views and notes with release 1.0, and release 1.1 with every stage register on its scripted site and a route that ends clean by itself (runs/route-time.rst).
 
-RTL freeze: the RTL is frozen at commit b992cd8 (doc/plan.rst, RTL freeze), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), also a goal of the locked limits.
+RTL freeze: the RTL was frozen at commit b992cd8 and changed once since, at d2506f5, to gate the registers that load rarely (doc/plan.rst, RTL freeze; doc/design_review.rst, C1 to C5), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), also a goal of the locked limits.
 
 Timing closure (release 1.0): the second closing run signs off (runs/closure-pass.rst).
 The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold.
@@ -105,6 +105,11 @@ Hand-off: doc/integration.rst holds the integration notes with the figures of re
 On release 1.1's build, `make views-check` found the late and early models within 0.0 ps of flat timing at every port at SS, TT and FF (tolerance 2 ps), and `make slice-check-def` found all 7,632 scripted flops of the delivered DEF at their sites (0.000 um).
 With a BUFx4 driving `clk` and every input at SS (`make views-driver`), the models were up to 6.2 ps optimistic for setup at the inputs, up to 2.6 ps optimistic for hold, and 5.7 ps early at the outputs on release 1.1's build (4.9 ps and 5.8 ps on release 1.0's), so the integration notes keep 7 ps of setup margin and 3 ps of hold margin at the ports.
 The top reads the models with `read_liberty -max` and `-min` and sets the engine's cell derates to 1.0 (Neuron engine integration notes, Timing models at the top).
+
+Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The table above still gives release 1.1's figures, from commit ec0185d.
+- Measured on a rebuild of 1.1: hold cells by class and power by group (`make hold-report`, `flow/report_power.py`).
+- Attempt 1 (commit 760d230: clock gates for 2,208 rarely loaded flops, scan order by clock leaf after the tree, hold margin 9 ps) reached the final database with 1,734 hold cells, over the target of 1,667, and +5.8 ps of hold at FF in the flow's final report, under the 6 ps that the ECO aims at. Its logic power read from sign-off's per-instance power is 12.828 mW, under the target of 15.3 mW; sign-off's verdict on it was not yet in.
+- Attempt 2 (commit 015a69f) lets hold repair use the HB delay cells; on attempt 1's placement it cut hold cells after the tree from 1,584 to 1,060. Its full build and the closing run of 1.2 have not run.
 
 Open:
 - The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
