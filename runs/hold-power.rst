@@ -132,7 +132,7 @@ First full build of 1.2 (attempt 1)
 -----------------------------------
 
 ``make signoff`` ran on a clean clone of commit 760d230 (gated RTL, scan order by leaf, hold margin 9 ps), with an empty build folder, at 8 threads.
-Its flow reached the final database; the figures here are the flow's own, since sign-off was still running when this record was written::
+The figures below are the flow's own; sign-off's follow in the last section::
 
   4_cts: scan order: leaf changes 3032 to 1379, of them to a later clock 1519 to 767, chain wire 24489 to 26471 um
   4_cts: hold repair: 1584 cells added
@@ -176,7 +176,7 @@ Its full build has not run yet, so the hold-cell count at sign-off, the route wi
 Power of attempt 1
 ------------------
 
-Sign-off's power step on attempt 1 had finished when this record was written, and ``flow/report_power.py`` read its per-instance power::
+``flow/report_power.py`` read sign-off's per-instance power of attempt 1::
 
   group                              cells  internal switching  leakage    total
   SRAMs                                  6    14.521     0.070    0.773   15.364
@@ -202,10 +202,19 @@ Logic                          16.949          12.828
 
 Flops clocked in every cycle fell from 4,415 (5.444 mW) to 2,207 (3.082 mW).
 The logic's power is 24% lower, against the target of 10%.
-On release 1.1 the same sum equalled sign-off's total less its SRAM power (47.285 - 30.336 = 16.949 mW); sign-off's own total for attempt 1 was not yet written, so the target is met on this reading only.
+On release 1.1 the same sum equalled sign-off's total less its SRAM power (47.285 - 30.336 = 16.949 mW).
 
-Not measured
-------------
+Sign-off of attempt 1
+---------------------
 
-Sign-off's verdict, hold and setup on attempt 1, and the hold classes of its final database, are not in this record.
+Sign-off on attempt 1's build ended in SIGNOFF FAIL, 26 checks passed and one failed (7,082 s for the whole ``make signoff``)::
+
+  FAIL  clocks       8 of 10 items passed, 296 s
+        fail slew/func/TT: 60.045 ps (at most 60), g_lane[2].u_lane.cfg_rdata[60]$_DFF_P_/CLK; 2 of 11687 pins over
+
+Its own totals confirm the power reading: 43.192 mW less 30.364 mW of SRAMs is 12.828 mW of logic.
+Setup at SS was +31.0 ps and hold +5.8 ps at FF and +23.0 ps at SS.
+The clock slew fault is at the flops behind the new configuration read gate, which drives 64 flops of a lane on one leaf net; that branch needs a buffer or a split gate.
+Hold at FF (+5.8 ps) is 0.2 ps under the ECO's 6 ps.
+The own checks did not run, since ``make signoff`` stops at a failed sign-off.
 Dummy loads of the tree (``CTS_DUMMY_LOADS``) were not tried.

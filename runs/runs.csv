@@ -21,5 +21,5 @@ closure-signoff-63a37be,63a37be,sign-off (full run),32.9,0.0,8.8,0,0,52064,19788
 trial-t1-control-words,2f5599b with flow edits,detailed route (stopped in iteration 1),2.6,0.0,15.0,0,20046,54124,19788,"control words v1 (95 words on 173 rows, 16 narrow words without a free row), multiplexer padding, cap over the FIFO rows, trunk at normal width; 8 threads; setup +1.3 ps after the tree's hold repair and -27.8 ps at global route before repair (hold buffers on rt_out_ready); 20046 markers after iteration 0 in 1552 s against 23110 in 1572 s; stopped to free cores for T2; timing figures at global route after repair"
 trial-t2-1808136,1808136,sign-off (trial build folder),31.7,0.0,8.1,0,0,51806,19788,"review fixes (96 words on 183 rows, stage 6 write-back flags and stage 7 word, pairs by RTL width) and hold repair keeping 25 ps of setup; 8 threads; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 in 5929 s (CI beside it for 25 min); ECO changed nothing (+32.8/+8.1 ps on extracted parasitics, 376 s); SIGNOFF PASS, 29 passed, without --record (1797 s); IR 1.79%/1.58%; cells exclude taps and SRAMs"
 closing-1.1-ec0185d,ec0185d,sign-off (full run),31.7,0.0,8.1,0,0,51806,19788,"make signoff from a clean clone, empty build folder, checkout untouched, nothing else on the machine; 8 threads, 12238 s; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 (detailed_route 6058 s), as T2; ECO changed nothing (+32.8/+8.1 ps, 317 s); SIGNOFF PASS, 28 passed with --record, 29 with --release (1419 s); every own check passed; IR 1.79%/1.58%; cells exclude taps and SRAMs"
-attempt1-760d230,760d230,final database (sign-off running),31.6,0.0,5.8,0,,45759,19788,"gated RTL, scan order by leaf, hold margin 9 ps; make signoff on a clean clone, 8 threads; hold cells 1584 + 134 + 16 = 1734; router 20728, 4373, 3587, 233, 18, 2, 0 after iterations 0 to 6 (detailed_route 2334 s); ECO 16 cells (2196 s); logic power 12.828 mW from sign-off per-instance power; flow final report figures"
+attempt1-760d230,760d230,sign-off (full run; SIGNOFF FAIL on clock slew),31.0,0.0,5.8,0,0,45759,19788,"gated RTL, scan order by leaf, hold margin 9 ps; make signoff on a clean clone, 8 threads; hold cells 1584 + 134 + 16 = 1734; router 20728, 4373, 3587, 233, 18, 2, 0 after iterations 0 to 6 (detailed_route 2334 s); ECO 16 cells (2196 s); logic power 12.828 mW (43.192 - 30.364 in sign-off); SIGNOFF FAIL: clocks, slew 60.045 ps at TT on cfg_rdata flops behind one gate of 64 flops; hold FF +5.8 ps, setup SS +31.0 ps in sign-off; 7082 s"
 trial-b-delay-cells,015a69f (flow of),clock tree,12.4,0.0,7.2,,,47678,19788,"attempt 1 3_scan.odb with HB1xp67 to HB4xp67 freed for hold repair; 1060 hold cells after the tree against 1584; estimated parasitics"

@@ -108,7 +108,7 @@ The top reads the models with `read_liberty -max` and `-min` and sets the engine
 
 Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The table above still gives release 1.1's figures, from commit ec0185d.
 - Measured on a rebuild of 1.1: hold cells by class and power by group (`make hold-report`, `flow/report_power.py`).
-- Attempt 1 (commit 760d230: clock gates for 2,208 rarely loaded flops, scan order by clock leaf after the tree, hold margin 9 ps) reached the final database with 1,734 hold cells, over the target of 1,667, and +5.8 ps of hold at FF in the flow's final report, under the 6 ps that the ECO aims at. Its logic power read from sign-off's per-instance power is 12.828 mW, under the target of 15.3 mW; sign-off's verdict on it was not yet in.
+- Attempt 1 (commit 760d230: clock gates for 2,208 rarely loaded flops, scan order by clock leaf after the tree, hold margin 9 ps) ended in SIGNOFF FAIL: the clock slew at two flops behind the new configuration read gate, which drives 64 flops of a lane, was 60.045 ps at TT against 60 ps. It has 1,734 hold cells, over the target of 1,667, and +5.8 ps of hold at FF, under the ECO's 6 ps. Its logic power in sign-off is 12.828 mW (43.192 - 30.364), under the target of 15.3 mW.
 - Attempt 2 (commit 015a69f) lets hold repair use the HB delay cells; on attempt 1's placement it cut hold cells after the tree from 1,584 to 1,060. Its full build and the closing run of 1.2 have not run.
 
 Open:
