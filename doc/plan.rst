@@ -240,6 +240,7 @@ Without them these 2,208 flops were clocked every cycle and changed in under 0.4
 The enable of each gate folds in every term, so that every gated branch sits at the same depth below the tree.
 Only the gates of reset flops have the lane reset in their enable: the register-file and accumulator gates stay closed during reset.
 Clock buffers and gates are LVT, and every gate's test enable is ``scan_en``.
+No clock leaf spans more than 40 um (x plus y) from its buffer to its farthest flop: a wider leaf is cut at the widest gap between its flops, and the far side gets a copy of the leaf buffer at the same depth, since the clock pin slew at TT must stay within 60 ps.
 
 Full scan uses eight chains of about equal length, stitched by location after placement, each starting at its ``scan_in`` pin and ending at its ``scan_out`` pin on the west edge.
 Once the tree is built, each chain keeps its flops, its first and its last, and the flops between are ordered one clock leaf net at a time, nearest first, preferring a next leaf whose clock arrives no later.

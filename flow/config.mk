@@ -72,6 +72,12 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # the tree builder's dummy loads, which balance a branch's load with a cell
 # that only draws clock power
 export CTS_DUMMY_LOADS = 1
+# a clock leaf whose flops and buffer span more than this (um, x plus y) is
+# split (flow/cts.tcl). The leaf that broke the clock slew limit in sign-off
+# spanned 84 um. On that placement, global route's parasitics gave up to
+# 56 ps of clock slew at TT on leaves of 51 to 59 um with a limit of 60 um,
+# and at most 42.4 ps with 40 (runs/hold-power.rst, trials S1 to S3).
+export CTS_LEAF_MAX_SPAN_UM = 40
 # walk each scan chain a clock leaf at a time after the tree (flow/scan_reorder.tcl)
 export SCAN_REORDER = 1
 

@@ -218,6 +218,130 @@ while { 1 } {
   lassign [arrival_range] latest_pin latest
 }
 note [format "removed %d delay buffers: late arrivals at slow %.1f to %.1f ps" $removed $floor $latest]
+
+# Split the long leaves. The tree builder's clusters behind a clock gate
+# can spread as wide as the gate's flops: on release 1.2's first placement
+# a leaf behind a lane's configuration read gate spanned 84 um, and sign-off
+# read 60.045 ps of clock slew at typical at its far flops, over the limit
+# of 60 (runs/hold-power.rst). Where a leaf's flops and its buffer span more
+# than CTS_LEAF_MAX_SPAN_UM (x plus y), the leaf is cut at the widest gap
+# between its flops along the longer axis, and the flops on one side go to
+# a copy of the leaf buffer, fed from the same net, so that they keep their
+# depth in the tree: the side farther from the buffer, with the copy at its
+# centre, while the buffer moves to the centre of the side it keeps. Up to
+# three passes. This comes after the padding is trimmed,
+# which stops at the first sink whose path holds no delay buffer.
+proc leaf_nets { } {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL"
+         || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { ![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    dict lappend leaves [$net getName] $iterm
+  }
+  return $leaves
+}
+
+proc centre { items } {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    lassign [[lindex $item 1] getAvgXY] ok x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { int($sum_x / [llength $items]) }] [expr { int($sum_y / [llength $items]) }]]
+}
+
+set split 0
+set max_span [ord::microns_to_dbu $::env(CTS_LEAF_MAX_SPAN_UM)]
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set split_in_pass 0
+  dict for {name loads} [leaf_nets] {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $width + $height <= $max_span || [llength $loads] < 2 } {
+      continue
+    }
+    # Order the flops along the longer axis and cut at the widest gap
+    set axis [expr { $width >= $height ? 0 : 1 }]
+    set keyed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend keyed [list [expr { $axis ? $y : $x }] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set cut 1
+    set widest -1
+    for { set i 1 } { $i < [llength $keyed] } { incr i } {
+      set gap [expr { [lindex $keyed $i 0] - [lindex $keyed [expr { $i - 1 }] 0] }]
+      if { $gap > $widest } {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set low [lrange $keyed 0 [expr { $cut - 1 }]]
+    set high [lrange $keyed $cut end]
+
+    # The group nearer the buffer stays on it, and the buffer moves to that
+    # group's centre; a copy takes the other group from its centre
+    set driver_key [expr { $axis ? $driver_y : $driver_x }]
+    set low_key [lindex [centre $low] $axis]
+    set high_key [lindex [centre $high] $axis]
+    if { abs($driver_key - $low_key) <= abs($driver_key - $high_key) } {
+      set near $low
+      set far $high
+    } else {
+      set near $high
+      set far $low
+    }
+    $driver setLocation {*}[centre $near]
+    set parent [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split]
+    set copy_net [odb::dbNet_create $block clknet_split_$split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach item $far {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centre $far]
+    $copy setPlacementStatus PLACED
+    note [format "split leaf %s (pass %d): %.1f um across, %d of %d flops to %s" $name $pass \
+      [ord::dbu_to_microns [expr { $width + $height }]] [llength $far] [llength $loads] [$copy getName]]
+    incr split
+    incr split_in_pass
+  }
+  if { !$split_in_pass } {
+    break
+  }
+}
+note "split $split clock leaves over $::env(CTS_LEAF_MAX_SPAN_UM) um"
+estimate_parasitics -placement
+
 unset_dont_use $other_vt
 
 # Place the new buffers
