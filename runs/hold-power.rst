@@ -171,7 +171,7 @@ Trial B ran the clock-tree stage on attempt 1's ``3_scan.odb`` with HB1xp67 to H
 
 Hold cells after the tree fell from 1,584 to 1,060, and repair reached +7.2 ps instead of stopping at -35.5 ps.
 Commit 015a69f frees them in the same way at global route and in the ECO.
-Its full build has not run yet, so the hold-cell count at sign-off, the route with the delay cells and the final setup are not known.
+Its full build (attempt 2, below) was stopped in detailed routing, so the hold-cell count at sign-off and the route with the delay cells come from attempt 3.
 
 Power of attempt 1
 ------------------
@@ -218,3 +218,48 @@ The clock slew fault is at the flops behind the new configuration read gate, whi
 Hold at FF (+5.8 ps) is 0.2 ps under the ECO's 6 ps.
 The own checks did not run, since ``make signoff`` stops at a failed sign-off.
 Dummy loads of the tree (``CTS_DUMMY_LOADS``) were not tried.
+
+Attempt 2: delay cells
+----------------------
+
+Attempt 2 ran ``make signoff`` on a clean clone of 435e66d (the flow of 015a69f) at 8 threads.
+Its stages up to the tree repeated trial B exactly (1,060 hold cells, setup +12.4 ps and hold +7.2 ps after the tree).
+At global route it added 54 cells in ``repair_design`` and 72 hold cells, and ended at setup +34.4 ps at slow and hold +9.1 ps at fast, 47,804 cells::
+
+  5_1_grt: before repair:
+  5_1_grt: setup at slow: worst -16.4 ps, total -16.4 ps, 1 endpoints failing; hold at fast: worst -3.0 ps
+  5_1_grt: setup at slow: worst 34.4 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 9.1 ps
+
+Its clock tree is attempt 1's, so it would have failed the clock slew as attempt 1 did.
+It was stopped in the router's second iteration, to give its cores to attempt 3.
+
+Clock slew of the long leaves
+-----------------------------
+
+A probe (not committed) read the databases with the TT Liberty and reported each clock leaf's worst clock-pin slew and its span, the half-perimeter of its flops and its buffer.
+On attempt 2's tree (the tree of attempt 1), placement estimates gave 39.5 ps at TT on the leaf whose flops failed in sign-off, and global route's parasitics 54.0 ps, against sign-off's 60.045 ps on the extracted wires.
+That leaf, behind lane 2's configuration read gate, holds 9 flops over 83.9 um.
+The slew at its far flops is the wire's: its buffer's output slew is about 12 ps, and at the slow corner the same pins read only about 5% more than at TT.
+The tree builder's clusters behind the gates of lane 2, whose flops lie far apart, span 50 to 84 um; 31 leaves span over 50 um and 49 over 40 um.
+
+Each trial ran the tree and global route on attempt 2's ``3_scan.odb`` at 8 threads:
+
+===== =================================================================== ====== ========== =============== ======================
+Trial Leaf split                                                          Leaves Hold cells Setup at slow   Worst clock slew at TT
+                                                                          split  after tree after global    at global route
+                                                                                            route (ps)      (ps)
+===== =================================================================== ====== ========== =============== ======================
+none  (attempt 2)                                                         0      1,060      +34.4           54.0
+S1    over 50 um, cut at the median, before the padding is trimmed        31     1,099      not run         not run
+S2    over 60 um, cut at the widest gap, after trimming, buffer in place  5      1,096      +37.5           56.3
+S3    over 40 um, as S2                                                   76     1,125      not run         not run
+S4    over 40 um, as S2, and the buffer moves to the side it keeps        50     1,128      +12.4           42.4
+===== =================================================================== ====== ========== =============== ======================
+
+S1 split before the tree's padding was trimmed, and the trim stops at the first sink whose path holds no delay buffer.
+Two variants that split before the trim show the cost: with three passes and each buffer moved to the centre of its side (42 leaves), the trim removed 1 of its 11 padding buffers, setup after the tree fell from +12.4 to +7.2 ps and hold cells rose to 1,199; S2's split done before the trim removed 2 and gave 1,155 hold cells and +14.8 ps at global route.
+The split therefore comes after the trim.
+S2 left leaves of 51 to 59 um, on which global route's parasitics gave up to 56.3 ps.
+S3 kept each buffer where the tree builder put it, often between its two sides, so later passes split off one flop at a time.
+S4 is the flow from commit e376a76 (``CTS_LEAF_MAX_SPAN_UM`` = 40): its worst leaf at global route reads 42.4 ps, and its 50 copies are leaf buffers at the same depth as the leaves they split.
+Its worst setup path at global route runs from the port ``rt_out_ready``, as in the earlier closing runs; the ECO repairs setup to +25 ps on the extracted wires.

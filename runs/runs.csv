@@ -23,3 +23,6 @@ trial-t2-1808136,1808136,sign-off (trial build folder),31.7,0.0,8.1,0,0,51806,19
 closing-1.1-ec0185d,ec0185d,sign-off (full run),31.7,0.0,8.1,0,0,51806,19788,"make signoff from a clean clone, empty build folder, checkout untouched, nothing else on the machine; 8 threads, 12238 s; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 (detailed_route 6058 s), as T2; ECO changed nothing (+32.8/+8.1 ps, 317 s); SIGNOFF PASS, 28 passed with --record, 29 with --release (1419 s); every own check passed; IR 1.79%/1.58%; cells exclude taps and SRAMs"
 attempt1-760d230,760d230,sign-off (full run; SIGNOFF FAIL on clock slew),31.0,0.0,5.8,0,0,45759,19788,"gated RTL, scan order by leaf, hold margin 9 ps; make signoff on a clean clone, 8 threads; hold cells 1584 + 134 + 16 = 1734; router 20728, 4373, 3587, 233, 18, 2, 0 after iterations 0 to 6 (detailed_route 2334 s); ECO 16 cells (2196 s); logic power 12.828 mW (43.192 - 30.364 in sign-off); SIGNOFF FAIL: clocks, slew 60.045 ps at TT on cfg_rdata flops behind one gate of 64 flops; hold FF +5.8 ps, setup SS +31.0 ps in sign-off; 7082 s"
 trial-b-delay-cells,015a69f (flow of),clock tree,12.4,0.0,7.2,,,47678,19788,"attempt 1 3_scan.odb with HB1xp67 to HB4xp67 freed for hold repair; 1060 hold cells after the tree against 1584; estimated parasitics"
+attempt2-435e66d,435e66d,detailed route (stopped in iteration 1),34.4,0.0,9.1,0,,47804,19788,"flow of 015a69f (delay cells for hold repair); make signoff on a clean clone, 8 threads; tree as trial B (1060 hold cells); global route added 54 repair and 72 hold cells; stopped to free the cores for attempt 3; its tree is attempt 1's, so the clock slew fault stands"
+trial-s2-leaf-split-60,e376a76 (flow of) with the split over 60 um and the buffer in place,global route,37.5,0.0,9.0,0,,47836,19788,"attempt 2 3_scan.odb; 5 leaves split; 1096 hold cells after the tree; worst clock slew at TT on global route's parasitics 56.3 ps (probe) on a 51-um leaf"
+trial-s4-leaf-split-40,e376a76 (flow of),global route,12.4,0.0,9.1,0,,47889,19788,"attempt 2 3_scan.odb; 50 leaves split over 40 um, buffer moved to the side it keeps; 1128 hold cells after the tree, 47 at global route; worst clock slew at TT on global route's parasitics 42.4 ps (probe)"
