@@ -263,3 +263,33 @@ S2 left leaves of 51 to 59 um, on which global route's parasitics gave up to 56.
 S3 kept each buffer where the tree builder put it, often between its two sides, so later passes split off one flop at a time.
 S4 is the flow from commit e376a76 (``CTS_LEAF_MAX_SPAN_UM`` = 40): its worst leaf at global route reads 42.4 ps, and its 50 copies are leaf buffers at the same depth as the leaves they split.
 Its worst setup path at global route runs from the port ``rt_out_ready``, as in the earlier closing runs; the ECO repairs setup to +25 ps on the extracted wires.
+
+Attempt 3: split clock leaves
+-----------------------------
+
+Attempt 3 ran ``make signoff`` on a clean clone of e376a76 with an empty build folder, at 8 threads, from 20:14 UTC.
+Up to global route it repeated trial S4 exactly: 50 leaves split, 1,128 hold cells after the tree and 47 at global route, setup +12.4 ps at slow and hold +9.1 ps at fast on global route's parasitics, 47,889 cells.
+The router reached zero markers after iteration 6 by itself::
+
+  5_2_route: router markers after iteration 0: 20839, in 1608 s
+  5_2_route: router markers after iteration 1: 4408, in 1888 s
+  5_2_route: router markers after iteration 2: 3522, in 1290 s
+  5_2_route: router markers after iteration 3: 216, in 614 s
+  5_2_route: router markers after iteration 4: 5, in 75 s
+  5_2_route: router markers after iteration 5: 5, in 20 s
+  5_2_route: router markers after iteration 6: 0, in 114 s
+  5_2_route: wrote 5_2_route.odb after 6349 s
+
+``detailed_route`` took 5,616 s on this machine (attempt 1: 2,334 s for 20,728, 4,373, 3,587, 233, 18, 2 and 0 markers, on the machine of the previous session).
+The ECO read the extracted wires and added one cell in ``repair_design`` and one hold cell::
+
+  5_3_eco: setup at slow: worst 45.2 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 5.8 ps
+  5_3_eco: hold repair at a margin of 6 ps: 1 cells added
+  5_3_eco: setup at slow: worst 45.2 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 6.7 ps
+
+Hold cells, counted as for attempt 1 (after the tree, at global route, in the ECO): 1,128 + 47 + 1 = 1,176, against the target of 1,667 or fewer and attempt 1's 1,734.
+On the routed database with the wires that the ECO extracted, the probe read a worst clock pin slew of 39.0 ps at TT (a 34-um leaf of 16 flops behind an input FIFO entry's gate of lane 0); for comparison, sign-off read attempt 1's failing leaf at 60.045 ps, where global route's parasitics of attempt 2, with the same tree, gave 54.0 ps.
+Setup came out at +45.2 ps, against +12.4 ps at global route.
+
+The session ended before the ECO's reroute, the final stage, the views and sign-off: attempt 3 has no sign-off verdict, no power figure and no own check yet.
+Its figures above come from the stage logs of that run; they are not sign-off's.
