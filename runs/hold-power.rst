@@ -291,5 +291,6 @@ Hold cells, counted as for attempt 1 (after the tree, at global route, in the EC
 On the routed database with the wires that the ECO extracted, the probe read a worst clock pin slew of 39.0 ps at TT (a 34-um leaf of 16 flops behind an input FIFO entry's gate of lane 0); for comparison, sign-off read attempt 1's failing leaf at 60.045 ps, where global route's parasitics of attempt 2, with the same tree, gave 54.0 ps.
 Setup came out at +45.2 ps, against +12.4 ps at global route.
 
-The session ended before the ECO's reroute, the final stage, the views and sign-off: attempt 3 has no sign-off verdict, no power figure and no own check yet.
+The ECO's first reroute stopped on DRT-1231 (a pin without an access point, ``_66886_/A``) and the stage routed again after unrouting one more net, as it is written to do; its router had 114 and then 77 markers in its passes when the run was stopped.
+The session's landing time came during that second reroute, before the final stage, the views and sign-off: attempt 3 has no sign-off verdict, no power figure and no own check yet.
 Its figures above come from the stage logs of that run; they are not sign-off's.

@@ -26,4 +26,4 @@ trial-b-delay-cells,015a69f (flow of),clock tree,12.4,0.0,7.2,,,47678,19788,"att
 attempt2-435e66d,435e66d,detailed route (stopped in iteration 1),34.4,0.0,9.1,0,,47804,19788,"flow of 015a69f (delay cells for hold repair); make signoff on a clean clone, 8 threads; tree as trial B (1060 hold cells); global route added 54 repair and 72 hold cells; stopped to free the cores for attempt 3; its tree is attempt 1's, so the clock slew fault stands"
 trial-s2-leaf-split-60,e376a76 (flow of) with the split over 60 um and the buffer in place,global route,37.5,0.0,9.0,0,,47836,19788,"attempt 2 3_scan.odb; 5 leaves split; 1096 hold cells after the tree; worst clock slew at TT on global route's parasitics 56.3 ps (probe) on a 51-um leaf"
 trial-s4-leaf-split-40,e376a76 (flow of),global route,12.4,0.0,9.1,0,,47889,19788,"attempt 2 3_scan.odb; 50 leaves split over 40 um, buffer moved to the side it keeps; 1128 hold cells after the tree, 47 at global route; worst clock slew at TT on global route's parasitics 42.4 ps (probe)"
-attempt3-e376a76,e376a76,post-route ECO (session ended in its reroute),45.2,0.0,6.7,0,,47891,19788,"clock leaves over 40 um split after the tree (50); make signoff on a clean clone, empty build folder, 8 threads; hold cells 1128 + 47 + 1 = 1176; router 20839, 4408, 3522, 216, 5, 5, 0 after iterations 0 to 6 (detailed_route 5616 s on this machine); ECO on extracted wires: +45.2 ps setup, hold +5.8 to +6.7 ps with 1 hold cell; worst clock pin slew at TT 39.0 ps on the ECO's extracted wires (probe); no sign-off yet"
+attempt3-e376a76,e376a76,post-route ECO (stopped in its second reroute),45.2,0.0,6.7,0,,47891,19788,"clock leaves over 40 um split after the tree (50); make signoff on a clean clone, empty build folder, 8 threads; hold cells 1128 + 47 + 1 = 1176; router 20839, 4408, 3522, 216, 5, 5, 0 after iterations 0 to 6 (detailed_route 5616 s on this machine); ECO on extracted wires: +45.2 ps setup, hold +5.8 to +6.7 ps with 1 hold cell; worst clock pin slew at TT 39.0 ps on the ECO's extracted wires (probe); no sign-off yet"

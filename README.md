@@ -110,7 +110,7 @@ Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The ta
 - Measured on a rebuild of 1.1: hold cells by class and power by group (`make hold-report`, `flow/report_power.py`).
 - Attempt 1 (commit 760d230: clock gates for 2,208 rarely loaded flops, scan order by clock leaf after the tree, hold margin 9 ps) ended in SIGNOFF FAIL: the clock slew at two flops behind the new configuration read gate, which drives 64 flops of a lane, was 60.045 ps at TT against 60 ps. It has 1,734 hold cells, over the target of 1,667, and +5.8 ps of hold at FF, under the ECO's 6 ps. Its logic power in sign-off is 12.828 mW (43.192 - 30.364), under the target of 15.3 mW.
 - Attempt 2 (commit 015a69f) lets hold repair use the HB delay cells; on attempt 1's placement it cut hold cells after the tree from 1,584 to 1,060. Its full build reached global route (setup +34.4 ps, hold +9.1 ps) and was stopped in detailed routing; its clock tree is attempt 1's.
-- Attempt 3 (commit e376a76) splits every clock leaf that spans over 40 um after the tree (50 leaves); on global route's parasitics the worst clock pin slew at TT fell from 54.0 to 42.4 ps. Its `make signoff` on a clean clone reached the ECO's reroute, where the session ended: 1,176 hold cells (target 1,667), setup +45.2 ps at SS and hold +6.7 ps at FF on the extracted wires in the ECO, router at 0 markers after iteration 6, and a worst clock pin slew of 39.0 ps at TT on the routed wires (a probe, not sign-off). It has no sign-off verdict or power figure yet, so release 1.2 has no closing run.
+- Attempt 3 (commit e376a76) splits every clock leaf that spans over 40 um after the tree (50 leaves); on global route's parasitics the worst clock pin slew at TT fell from 54.0 to 42.4 ps. Its `make signoff` on a clean clone reached the ECO's second reroute (after DRT-1231 on one pin), where the session's time ran out: 1,176 hold cells (target 1,667), setup +45.2 ps at SS and hold +6.7 ps at FF on the extracted wires in the ECO, router at 0 markers after iteration 6, and a worst clock pin slew of 39.0 ps at TT on the routed wires (a probe, not sign-off). It has no sign-off verdict or power figure yet, so release 1.2 has no closing run.
 
 Open:
 - The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
