@@ -294,3 +294,119 @@ Setup came out at +45.2 ps, against +12.4 ps at global route.
 The ECO's first reroute stopped on DRT-1231 (a pin without an access point, ``_66886_/A``) and the stage routed again after unrouting one more net, as it is written to do; its router had 114 and then 77 markers in its passes when the run was stopped.
 The session's landing time came during that second reroute, before the final stage, the views and sign-off: attempt 3 has no sign-off verdict, no power figure and no own check yet.
 Its figures above come from the stage logs of that run; they are not sign-off's.
+
+Full build of attempt 3
+-----------------------
+
+``make signoff`` ran on a clean clone of commit 35c885d (the flow of e376a76; the later commits change documents only), with an empty build folder and the checkout untouched, at 8 threads, from 23:50 to 04:19 UTC (4 h 29 min).
+A second build ran beside it for its first 85 minutes, so the times below are not those of an idle machine.
+Every stage up to global route repeated the stopped attempt 3 exactly, and so did the detailed route (the same markers after each iteration, ``detailed_route`` 5,555 s).
+
+The ECO ended its reroute with 77 router markers, after the router's cap at iteration 4::
+
+  5_3_eco: DRT-1231 on _66886_/A: unrouted _35895_
+  5_3_eco: routing again after unrouting 1 more nets
+  5_3_eco: detailed_route took 4780 s
+  5_3_eco: cells: 47891, 2 added; nets rerouted: 9; router markers: 77
+
+Each reroute starts with a pass over the whole die (15 minutes), which leaves 117 and then 194 markers, and the count stays at 77 from the second iteration on.
+Every one of the 77 lies between a clock net and a rail on M1 or M2, and the clock nets carry the tree's double-spacing rule.
+Sign-off's routing check and its DRC deck both passed, but the routing check notes that it held nets with a non-default rule to the LEF's spacing, not to that rule's, so the 77 places where the clock nets may lack their double spacing are judged by nothing but the router.
+The ECO still took 5,043 s for two cells, and its reroute is the first thing to change.
+
+Sign-off (``--record``) gave SIGNOFF PASS, 27 checks passed, with ``lock`` not applicable in that clone.
+The release run in the same clone, with the lock in reach, is below.
+
+=================================== ========================= ========================= =========================
+Figure                              Release 1.1 (ec0185d)     Attempt 1 (760d230)       Attempt 3 (35c885d)
+=================================== ========================= ========================= =========================
+Verdict                             SIGNOFF PASS              SIGNOFF FAIL (clock slew) SIGNOFF PASS
+Hold cells (tree, global route,     3,114 + 221 + 0 = 3,335   1,584 + 134 + 16 = 1,734  1,128 + 47 + 1 = 1,176
+ECO)
+Logic power at TT (sign-off)        16.949 mW                 12.828 mW                 12.884 mW
+Total power at TT (sign-off)        47.285 mW                 43.192 mW                 43.248 mW
+Setup at SS, func                   +31.7 ps                  +31.0 ps                  +44.5 ps
+Hold at FF / SS / TT                +8.1 / +24.9 / +17.4 ps   +5.8 / +23.0 / not read   +5.9 / +19.8 / +12.3 ps
+Clock slew at TT                    37.3 ps                   60.045 ps                 39.0 ps
+Clock insertion SS / TT / FF        320.3 / 252.8 / 216.6 ps  not run                   314.9 / 244.4 / 210.2 ps
+Clock skew SS / TT / FF             58.4 / 51.5 / 48.9 ps     not run                   63.7 / 51.0 / 48.8 ps
+Port registers from the mean        26.7 / 26.8 / 27.8 ps     not run                   26.7 / 22.8 / 23.0 ps
+Placed cells                        51,806                    45,759                    45,244
+Cell area                           8,949.3 um2               8,450.7 um2               8,459.6 um2
+SLVT share                          9.2%                      not run                   9.6% (4,364)
+Densest 10 um window after the tree 90.0, 89.4, 89.3%         88.9, 89.9, 90.5%         88.8, 89.9, 90.3%
+Router markers by iteration         16,205 to 0 after 7       20,728 to 0 after 6       20,839, 4,408, 3,522, 216,
+                                                                                        5, 5, 0 after 6
+detailed_route                      6,058 s                   2,334 s                   5,555 s
+ECO                                 317 s, no change          2,196 s, 16 cells         5,043 s, 2 cells, 77
+                                                                                        markers left
+IR drop VDD / VSS (TT)              1.79 / 1.58%              not read                  1.51 / 1.82%
+Core                                199.152 x 99.360 um       194.400 x 97.200 um       194.400 x 97.200 um
+Die                                 203.472 x 103.680 um      198.720 x 101.520 um      198.720 x 101.520 um
+=================================== ========================= ========================= =========================
+
+Power by group in sign-off's per-instance power (``flow/report_power.py``)::
+
+  group                              cells  internal switching  leakage    total
+  SRAMs                                  6    14.521     0.070    0.773   15.364
+  other logic                        30140     1.671     2.647    0.071    4.390
+  clock-tree buffers and wires        1491     2.104     1.964    0.013    4.081
+  flops                              11687     3.558     0.351    0.033    3.942
+  clock-tree dummy loads               420     0.260     0.000    0.002    0.262
+  clock gates                          330     0.158     0.031    0.001    0.189
+  hold cells                          1176     0.009     0.010    0.000    0.019
+  SRAMs, added by sign-off               6                                15.000
+  logic (all but the SRAMs): 12.884 mW
+  leakage of the logic by threshold (mW): LVT 0.052, RVT 0.003, SLVT 0.066
+
+The 50 split leaves cost 0.076 mW of clock power against attempt 1 (4.081 against 4.005 mW).
+The hold cells fell to 35% of release 1.1's count, and the logic's power is 24.0% lower.
+
+``make hold-report`` on the final database at FF, with the columns of the table of release 1.1 above::
+
+  NOTE hold_report: parasitics: extracted, corner fast
+  NOTE hold_report: hold cells: 1176
+
+Every hold cell is an HB4xp67_ASAP7_75t_R (0.102 um2).
+
+=========== ========================================== ===== ======== ======== ===================
+Class       Cause                                      Cells Area um2 Power uW Needed at +6 ps
+=========== ========================================== ===== ======== ======== ===================
+Scan input  Launch and capture on different gates      681   69.5     1.8      126
+Scan input  Same gate                                  18    1.8      0.1      1
+Scan input  Through logic                              10    1.0      0.0      10
+Functional  Register to register, through logic        379   38.7     15.6     206
+Input port  Minimum input delay of 0 ns                 84    8.6      1.4      33
+SRAM pin    SRAM inputs                                4     0.4      0.5      3
+All                                                    1,176 120.0    19.3     379
+=========== ========================================== ===== ======== ======== ===================
+
+Against release 1.1, the scan classes fell from 2,018 to 709 cells and the functional class from 901 to 379; the cell area of the hold cells fell from 243.1 to 120.0 um2.
+Scan chains that hop between clock gates still hold 681 cells, of which the estimate needs 126 at sign-off's +6 ps; the rest come from the 9 ps margin after the tree.
+
+Release run
+~~~~~~~~~~~
+
+With runs/signoff.csv as the ``--record`` run wrote it, ``signoff run signoff/neuron_engine.toml -j 8 --release --out build/signoff-release`` in the same clone and on the same build, with the lock in reach, gave::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS neuron_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside it, ``make views-check views-driver`` (2 threads) on that build found the late and early models within 0.0 ps of flat timing at SS, TT and FF (tolerance 2 ps), and with a BUFx4 driving every input at SS within 10 ps: up to 5.8 ps optimistic for setup at the inputs, -2.8 to +1.9 ps for hold, and 5.8 ps early at every output, inside the integration notes' port margins of 7 ps and 3 ps.
+These views are of attempt 3's outline.
+The recorded runs/signoff.csv of that clone is not committed, since release 1.2 is not declared; main keeps release 1.1's record.
+The own checks in ``make signoff`` passed: floorplan, scan flush of the eight chains (1,449 to 1,478 flops), four-state reset, routed clock tree at three corners, SLVT share and bit-slice sites (7,632 flops at 0.000 um after every stage).
+
+runs/layout-attempt3.png is ``make picture`` of this build's final database, in the colours of runs/layout.png.
+
+Targets of release 1.2 that attempt 3 misses:
+
+- The outline. The floorplan sizes the core from the synthesized area at 54% starting utilization, and the gated RTL of d2506f5 synthesizes to 6,982.7 um2 of cells (44,012) where release 1.1 had more, so the core shrank to 194.400 x 97.200 um and the die to 198.720 x 101.520 um (20,174 um2).
+  The specification fixes the outline at RTL freeze, and release 1.1's was core 199.152 x 99.360 um and die 203.472 x 103.680 um; the locked goal (die area at most 21,096 um2) passes, but the outline is not 1.1's, so the pins and the views differ from 1.1's and attempt 3 cannot replace release 1.1 in the core mesh.
+  Attempt 2's build, whose synthesis and floorplan are attempt 1's, had the same outline (``2_floorplan: core 194.400 x 97.200 um, die 198.720 x 101.520 um, utilization 53.7%``); the change was not seen until this run.
+  With 1.1's outline held, the same netlist starts at 51.3% utilization (trial below), under the specification's 54%, which the floorplan check holds to within one point; the two targets cannot both hold on this RTL without padding the design, which is barred.
+- Hold at FF: +5.9 ps in sign-off, against the ECO's 6 ps (attempt 1: +5.8 ps). The ECO repaired to +6.7 ps on its own extraction; the reroute of its nine nets and the final extraction took 0.8 ps back.
+- Routing markers: 77 router markers after the ECO (above), where release 1.1 had none; sign-off's routing and DRC checks pass.
+
+Release 1.2 is therefore not declared from this build.
+

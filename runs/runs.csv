@@ -21,9 +21,10 @@ closure-signoff-63a37be,63a37be,sign-off (full run),32.9,0.0,8.8,0,0,52064,19788
 trial-t1-control-words,2f5599b with flow edits,detailed route (stopped in iteration 1),2.6,0.0,15.0,0,20046,54124,19788,"control words v1 (95 words on 173 rows, 16 narrow words without a free row), multiplexer padding, cap over the FIFO rows, trunk at normal width; 8 threads; setup +1.3 ps after the tree's hold repair and -27.8 ps at global route before repair (hold buffers on rt_out_ready); 20046 markers after iteration 0 in 1552 s against 23110 in 1572 s; stopped to free cores for T2; timing figures at global route after repair"
 trial-t2-1808136,1808136,sign-off (trial build folder),31.7,0.0,8.1,0,0,51806,19788,"review fixes (96 words on 183 rows, stage 6 write-back flags and stage 7 word, pairs by RTL width) and hold repair keeping 25 ps of setup; 8 threads; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 in 5929 s (CI beside it for 25 min); ECO changed nothing (+32.8/+8.1 ps on extracted parasitics, 376 s); SIGNOFF PASS, 29 passed, without --record (1797 s); IR 1.79%/1.58%; cells exclude taps and SRAMs"
 closing-1.1-ec0185d,ec0185d,sign-off (full run),31.7,0.0,8.1,0,0,51806,19788,"make signoff from a clean clone, empty build folder, checkout untouched, nothing else on the machine; 8 threads, 12238 s; router 21509, 3700, 3442, 137, 12, 3, 3, 0 after iterations 0 to 7 (detailed_route 6058 s), as T2; ECO changed nothing (+32.8/+8.1 ps, 317 s); SIGNOFF PASS, 28 passed with --record, 29 with --release (1419 s); every own check passed; IR 1.79%/1.58%; cells exclude taps and SRAMs"
-attempt1-760d230,760d230,sign-off (full run; SIGNOFF FAIL on clock slew),31.0,0.0,5.8,0,0,45759,19788,"gated RTL, scan order by leaf, hold margin 9 ps; make signoff on a clean clone, 8 threads; hold cells 1584 + 134 + 16 = 1734; router 20728, 4373, 3587, 233, 18, 2, 0 after iterations 0 to 6 (detailed_route 2334 s); ECO 16 cells (2196 s); logic power 12.828 mW (43.192 - 30.364 in sign-off); SIGNOFF FAIL: clocks, slew 60.045 ps at TT on cfg_rdata flops behind one gate of 64 flops; hold FF +5.8 ps, setup SS +31.0 ps in sign-off; 7082 s"
-trial-b-delay-cells,015a69f (flow of),clock tree,12.4,0.0,7.2,,,47678,19788,"attempt 1 3_scan.odb with HB1xp67 to HB4xp67 freed for hold repair; 1060 hold cells after the tree against 1584; estimated parasitics"
-attempt2-435e66d,435e66d,detailed route (stopped in iteration 1),34.4,0.0,9.1,0,,47804,19788,"flow of 015a69f (delay cells for hold repair); make signoff on a clean clone, 8 threads; tree as trial B (1060 hold cells); global route added 54 repair and 72 hold cells; stopped to free the cores for attempt 3; its tree is attempt 1's, so the clock slew fault stands"
-trial-s2-leaf-split-60,e376a76 (flow of) with the split over 60 um and the buffer in place,global route,37.5,0.0,9.0,0,,47836,19788,"attempt 2 3_scan.odb; 5 leaves split; 1096 hold cells after the tree; worst clock slew at TT on global route's parasitics 56.3 ps (probe) on a 51-um leaf"
-trial-s4-leaf-split-40,e376a76 (flow of),global route,12.4,0.0,9.1,0,,47889,19788,"attempt 2 3_scan.odb; 50 leaves split over 40 um, buffer moved to the side it keeps; 1128 hold cells after the tree, 47 at global route; worst clock slew at TT on global route's parasitics 42.4 ps (probe)"
-attempt3-e376a76,e376a76,post-route ECO (stopped in its second reroute),45.2,0.0,6.7,0,,47891,19788,"clock leaves over 40 um split after the tree (50); make signoff on a clean clone, empty build folder, 8 threads; hold cells 1128 + 47 + 1 = 1176; router 20839, 4408, 3522, 216, 5, 5, 0 after iterations 0 to 6 (detailed_route 5616 s on this machine); ECO on extracted wires: +45.2 ps setup, hold +5.8 to +6.7 ps with 1 hold cell; worst clock pin slew at TT 39.0 ps on the ECO's extracted wires (probe); no sign-off yet"
+attempt1-760d230,760d230,sign-off (full run; SIGNOFF FAIL on clock slew),31.0,0.0,5.8,0,0,45759,18896,"gated RTL, scan order by leaf, hold margin 9 ps; make signoff on a clean clone, 8 threads; hold cells 1584 + 134 + 16 = 1734; router 20728, 4373, 3587, 233, 18, 2, 0 after iterations 0 to 6 (detailed_route 2334 s); ECO 16 cells (2196 s); logic power 12.828 mW (43.192 - 30.364 in sign-off); SIGNOFF FAIL: clocks, slew 60.045 ps at TT on cfg_rdata flops behind one gate of 64 flops; hold FF +5.8 ps, setup SS +31.0 ps in sign-off; 7082 s"
+trial-b-delay-cells,015a69f (flow of),clock tree,12.4,0.0,7.2,,,47678,18896,"attempt 1 3_scan.odb with HB1xp67 to HB4xp67 freed for hold repair; 1060 hold cells after the tree against 1584; estimated parasitics"
+attempt2-435e66d,435e66d,detailed route (stopped in iteration 1),34.4,0.0,9.1,0,,47804,18896,"flow of 015a69f (delay cells for hold repair); make signoff on a clean clone, 8 threads; tree as trial B (1060 hold cells); global route added 54 repair and 72 hold cells; stopped to free the cores for attempt 3; its tree is attempt 1's, so the clock slew fault stands"
+trial-s2-leaf-split-60,e376a76 (flow of) with the split over 60 um and the buffer in place,global route,37.5,0.0,9.0,0,,47836,18896,"attempt 2 3_scan.odb; 5 leaves split; 1096 hold cells after the tree; worst clock slew at TT on global route's parasitics 56.3 ps (probe) on a 51-um leaf"
+trial-s4-leaf-split-40,e376a76 (flow of),global route,12.4,0.0,9.1,0,,47889,18896,"attempt 2 3_scan.odb; 50 leaves split over 40 um, buffer moved to the side it keeps; 1128 hold cells after the tree, 47 at global route; worst clock slew at TT on global route's parasitics 42.4 ps (probe)"
+attempt3-e376a76,e376a76,post-route ECO (stopped in its second reroute),45.2,0.0,6.7,0,,47891,18896,"clock leaves over 40 um split after the tree (50); make signoff on a clean clone, empty build folder, 8 threads; hold cells 1128 + 47 + 1 = 1176; router 20839, 4408, 3522, 216, 5, 5, 0 after iterations 0 to 6 (detailed_route 5616 s on this machine); ECO on extracted wires: +45.2 ps setup, hold +5.8 to +6.7 ps with 1 hold cell; worst clock pin slew at TT 39.0 ps on the ECO's extracted wires (probe); no sign-off yet"
+attempt3-full-35c885d,35c885d (flow of e376a76),sign-off,44.5,0.0,5.9,0,0,45244,18896,"make signoff on a clean clone, empty build folder, 8 threads, 4 h 29 min; SIGNOFF PASS with every own check; hold cells 1128 + 47 + 1 = 1176; logic power 12.884 mW in sign-off (43.248 total); clock slew 39.0 ps at TT; ECO reroute 4780 s left 77 router markers (clock nets to rails, M1 and M2), sign-off routing and DRC pass; core 194.4 x 97.2 um, not release 1.1's outline; hold at FF under the ECO's 6 ps"

@@ -89,7 +89,9 @@ build/ holds every result and is not committed; make it a link to a cache folder
 
 Closed: the trial netlist (specification, reference model, RTL at full size, testbench, constraints, and the flow through placement), the six cases of the second reading of the plan (doc/design_review.rst, S1 to S6), the first full pass (runs/first-full-pass.rst, runs/make-signoff.rst), timing closure to sign-off, the hand-off views and notes with release 1.0, and release 1.1 with every stage register on its scripted site and a route that ends clean by itself (runs/route-time.rst).
 
-RTL freeze: the RTL was frozen at commit b992cd8 and changed once since, at d2506f5, to gate the registers that load rarely (doc/plan.rst, RTL freeze; doc/design_review.rst, C1 to C5), with the outline fixed at core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), also a goal of the locked limits.
+RTL freeze: the RTL was frozen at commit b992cd8 and changed once since, at d2506f5, to gate the registers that load rarely (doc/plan.rst, RTL freeze; doc/design_review.rst, C1 to C5).
+Release 1.1's outline is core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2, the locked limits' largest die area).
+The floorplan sizes the core from the synthesized area at 54% starting utilization, so since d2506f5 main builds a smaller outline, core 194.400 x 97.200 um and die 198.720 x 101.520 um (20,174 um2), with other pin positions than release 1.1's (runs/hold-power.rst, Full build of attempt 3). Take release 1.1 (ec0185d) for a block of 1.1's outline.
 
 Timing closure (release 1.0): the second closing run signs off (runs/closure-pass.rst).
 The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold.
@@ -110,9 +112,14 @@ Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The ta
 - Measured on a rebuild of 1.1: hold cells by class and power by group (`make hold-report`, `flow/report_power.py`).
 - Attempt 1 (commit 760d230: clock gates for 2,208 rarely loaded flops, scan order by clock leaf after the tree, hold margin 9 ps) ended in SIGNOFF FAIL: the clock slew at two flops behind the new configuration read gate, which drives 64 flops of a lane, was 60.045 ps at TT against 60 ps. It has 1,734 hold cells, over the target of 1,667, and +5.8 ps of hold at FF, under the ECO's 6 ps. Its logic power in sign-off is 12.828 mW (43.192 - 30.364), under the target of 15.3 mW.
 - Attempt 2 (commit 015a69f) lets hold repair use the HB delay cells; on attempt 1's placement it cut hold cells after the tree from 1,584 to 1,060. Its full build reached global route (setup +34.4 ps, hold +9.1 ps) and was stopped in detailed routing; its clock tree is attempt 1's.
-- Attempt 3 (commit e376a76) splits every clock leaf that spans over 40 um after the tree (50 leaves); on global route's parasitics the worst clock pin slew at TT fell from 54.0 to 42.4 ps. Its `make signoff` on a clean clone reached the ECO's second reroute (after DRT-1231 on one pin), where the session's time ran out: 1,176 hold cells (target 1,667), setup +45.2 ps at SS and hold +6.7 ps at FF on the extracted wires in the ECO, router at 0 markers after iteration 6, and a worst clock pin slew of 39.0 ps at TT on the routed wires (a probe, not sign-off). It has no sign-off verdict or power figure yet, so release 1.2 has no closing run.
+- Attempt 3 (commit e376a76) splits every clock leaf that spans over 40 um after the tree (50 leaves); on global route's parasitics the worst clock pin slew at TT fell from 54.0 to 42.4 ps. Its first `make signoff` was stopped in the ECO's second reroute when the session's time ran out.
+- Attempt 3's full build (`make signoff` on a clean clone of 35c885d, the flow of e376a76, empty build folder, 4 h 29 min) gave SIGNOFF PASS, with every own check passing and 29 checks passed by `--release` on that build, 1,176 hold cells (target 1,667 or fewer; 1.1: 3,335) and 12.884 mW of logic power in sign-off (target 15.3 mW or less; 1.1: 16.949 mW). Setup is +44.5 ps at SS and the clock slew 39.0 ps at TT. It misses three targets of the release, so release 1.2 is not declared from it (runs/hold-power.rst, Full build of attempt 3):
+  - the outline is not release 1.1's (above);
+  - hold at FF is +5.9 ps in sign-off, under the ECO's 6 ps;
+  - the ECO's reroute of nine nets took 4,780 s and left 77 router markers, all between clock nets and rails on M1 and M2; sign-off's routing and DRC checks pass, and its routing check holds such nets to the LEF's spacing, not to their double-spacing rule.
 
 Open:
+- Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding; the flow keeps the 54% rule until that is settled. The ECO's reroute and the 0.1 ps of hold at FF are open with it.
 - The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
 - The densest 10 x 10 um window of the band after the tree is about 90% (90.0%, 89.4% and 89.3% in lanes 0 to 2), against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout.png).
 - CI's time depends on the machine's load: 19 to 20 minutes on clean clones of 797f701 and 7b06ac5 on an idle machine, 22 minutes beside a detailed route, against the aim of 20.
