@@ -410,3 +410,32 @@ Targets of release 1.2 that attempt 3 misses:
 
 Release 1.2 is therefore not declared from this build.
 
+Trial O: release 1.1's outline
+------------------------------
+
+Trial O ran ``make global-route`` on a clean clone of 35c885d with one uncommitted change, the core set to release 1.1's 199.152 x 99.360 um in ``flow/floorplan.tcl``, in a build folder of its own at 8 threads::
+
+  2_floorplan: core 199.152 x 99.360 um, die 203.472 x 103.680 um, utilization 51.3%
+  4_cts: split 38 clock leaves over 40 um
+  4_cts: hold repair: 1180 cells added
+  4_cts: setup at slow: worst 24.6 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 6.0 ps
+  5_1_grt: hold repair: 90 cells added
+  5_1_grt: setup at slow: worst 7.5 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 9.1 ps
+  5_1_grt: cells: 48150
+
+================================== ================= =================
+Figure                             Attempt 3         Trial O
+================================== ================= =================
+Core                               194.400 x 97.200  199.152 x 99.360
+Starting utilization               53.7%             51.3%
+Clock leaves split                 50                38
+Hold cells, tree and global route  1,128 + 47        1,180 + 90
+Setup at slow after the tree       +12.4 ps          +24.6 ps
+Setup at slow after global route   +12.4 ps          +7.5 ps
+Hold at fast after global route    +9.1 ps           +9.1 ps
+Cells after global route           47,889            48,150
+================================== ================= =================
+
+With 1.1's outline the same netlist places and routes globally, with 1,270 hold cells so far against the target of 1,667, and its starting utilization is 51.3%, under the specification's 54% and outside the floorplan check's one point.
+The trial was not routed in detail.
+
