@@ -314,6 +314,16 @@ Every one of the 77 lies between a clock net and a rail on M1 or M2, and the clo
 Sign-off's routing check and its DRC deck both passed, but the routing check notes that it held nets with a non-default rule to the LEF's spacing, not to that rule's, so the 77 places where the clock nets may lack their double spacing are judged by nothing but the router.
 The ECO still took 5,043 s for two cells, and its reroute is the first thing to change.
 
+A probe (not committed) read the detailed route's own ``5_2_route.odb`` of this build, unchanged and with no net unrouted, in a new OpenROAD session with the ECO's routing layers and ran ``detailed_route -droute_end_iter 0`` on it (8 threads, 1,639 s)::
+
+  [INFO DRT-0199]   Number of violations = 77.
+  Viol/Layer          M1     M2     M3
+  Metal Spacing       28     48      1
+
+Its 77 markers are the ECO's 77, at the same places.
+So the markers do not come from the ECO's two cells or nine nets: the router finds them on the database that it wrote with none, as soon as it reads that database again, and the ECO's iterations cannot clear them.
+Why the routing session saw none is not known.
+
 Sign-off (``--record``) gave SIGNOFF PASS, 27 checks passed, with ``lock`` not applicable in that clone.
 The release run in the same clone, with the lock in reach, is below.
 

@@ -116,7 +116,7 @@ Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The ta
 - Attempt 3's full build (`make signoff` on a clean clone of 35c885d, the flow of e376a76, empty build folder, 4 h 29 min) gave SIGNOFF PASS, with every own check passing and 29 checks passed by `--release` on that build, 1,176 hold cells (target 1,667 or fewer; 1.1: 3,335) and 12.884 mW of logic power in sign-off (target 15.3 mW or less; 1.1: 16.949 mW). Setup is +44.5 ps at SS and the clock slew 39.0 ps at TT. It misses three targets of the release, so release 1.2 is not declared from it (runs/hold-power.rst, Full build of attempt 3):
   - the outline is not release 1.1's (above);
   - hold at FF is +5.9 ps in sign-off, under the ECO's 6 ps;
-  - the ECO's reroute of nine nets took 4,780 s and left 77 router markers, all between clock nets and rails on M1 and M2; sign-off's routing and DRC checks pass, and its routing check holds such nets to the LEF's spacing, not to their double-spacing rule.
+  - the ECO's reroute of nine nets took 4,780 s and left 77 router markers, all between clock nets and rails on M1 and M2, the same 77 that the router finds on the detailed route's own database, unchanged, read in a new session; sign-off's routing and DRC checks pass, and its routing check holds such nets to the LEF's spacing, not to their double-spacing rule.
 
 Open:
 - Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding; the flow keeps the 54% rule until that is settled. The ECO's reroute and the 0.1 ps of hold at FF are open with it.
