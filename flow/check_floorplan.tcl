@@ -12,6 +12,10 @@ set ratio [expr { $core_width / $core_height }]
 if { abs($ratio - 2.0) > 0.02 } {
   lappend problems [format "core %.3f x %.3f um is %.3f:1, not 2:1" $core_width $core_height $ratio]
 }
+if { abs($core_width - $::env(CORE_WIDTH_UM)) > 0.001 || abs($core_height - $::env(CORE_HEIGHT_UM)) > 0.001 } {
+  lappend problems [format "core %.3f x %.3f um, not the frozen outline %.3f x %.3f um" \
+    $core_width $core_height $::env(CORE_WIDTH_UM) $::env(CORE_HEIGHT_UM)]
+}
 set die [$block getDieArea]
 if { [$core xMin] <= [$die xMin] || [$core yMin] <= [$die yMin]
      || [$core xMax] >= [$die xMax] || [$core yMax] >= [$die yMax] } {
@@ -51,8 +55,21 @@ if { $cell_area == 0.0 || $macro_area == 0.0 } {
 }
 set core_area [expr { $core_width * $core_height }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+# A starting utilization off 54% is a miss. It stays open, not failing, only
+# while signoff/pending lists it under floorplan_utilization.
 if { abs($utilization - 54.0) > 1.0 } {
-  lappend problems [format "starting utilization %.1f%%, not 54%%" $utilization]
+  set pending_rows ""
+  if { [file exists $::env(FLOORPLAN_PENDING)] } {
+    set pending_file [open $::env(FLOORPLAN_PENDING)]
+    set pending_rows [read $pending_file]
+    close $pending_file
+  }
+  if { [regexp -line {^floorplan_utilization\s} $pending_rows] } {
+    note [format "floorplan: OPEN, starting utilization %.1f%%, not 54%%, listed in %s" \
+      $utilization $::env(FLOORPLAN_PENDING)]
+  } else {
+    lappend problems [format "starting utilization %.1f%%, not 54%%" $utilization]
+  }
 }
 
 # keep-outs: macros on the south edge, flush with the core, with soft

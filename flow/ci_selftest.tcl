@@ -104,6 +104,16 @@ set ::env(CORE_UTILIZATION) 60
 expect_failure "starting utilization set to 60%" check_floorplan
 set ::env(CORE_UTILIZATION) $saved_utilization
 
+set saved_pending $::env(FLOORPLAN_PENDING)
+set ::env(FLOORPLAN_PENDING) $out/no_pending_rows
+expect_failure "starting utilization miss not listed as pending" check_floorplan
+set ::env(FLOORPLAN_PENDING) $saved_pending
+
+set saved_width $::env(CORE_WIDTH_UM)
+set ::env(CORE_WIDTH_UM) [expr { $saved_width + 0.432 }]
+expect_failure "outline off the frozen one" check_floorplan
+set ::env(CORE_WIDTH_UM) $saved_width
+
 set saved_layer $::env(MAX_ROUTING_LAYER)
 set ::env(MAX_ROUTING_LAYER) M8
 expect_failure "signals allowed on M8" check_floorplan

@@ -27,6 +27,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 
 # starting utilization in percent: cell and macro area over core area, from the synthesized netlist
 export CORE_UTILIZATION = 54
+# core outline in um, fixed at RTL freeze: release 1.1's synthesized netlist
+# at the starting utilization, on the row-pair and 0.432-um grids. The engine
+# is tiled, so later netlists keep it; the gated netlist of release 1.2 starts
+# at 51.3% (runs/hold-power.rst, trial O)
+export CORE_WIDTH_UM = 199.152
+export CORE_HEIGHT_UM = 99.360
+# the pending list, where a starting utilization off 54% must stand as a miss
+export FLOORPLAN_PENDING = $(abspath $(dir $(DESIGN_CONFIG))../signoff/pending)
 # die margin around the core for the pins, a multiple of the row height, site width and M4/M5 pitch
 export CORE_MARGIN = 2.16
 

@@ -149,11 +149,14 @@ unset_case_analysis [get_ports scan_en]
 # worse in flat timing of a top than alone (signoff help closing,
 # ASAP7 at 20,000 cells and more). At 2 ps the closing run ended at
 # +3.9 ps at FF, and its final database had 5 endpoints under 10 ps there.
+# Repair aims 1 ps higher, at 7 ps: on attempt 3's closing run the ECO's
+# reroute and the final extraction took 0.8 ps of the +6.7 ps that repair
+# left at FF (runs/hold-power.rst).
 # Hold repair backs out a buffer that takes the worst setup slack below
 # its setup margin, which is 0 unless given. A trial of this stage on the
 # closing run's routed database, without the setup margin here, took the
 # worst setup slack at SS from +36.6 ps to +0.2 ps with 21 hold buffers.
-set hold_margin 6
+set hold_margin 7
 # Free the delay cells for hold repair only
 set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $hold_cells

@@ -19,15 +19,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core: a 2:1 rectangle at the starting utilization. The height
-# is a whole number of row pairs, so the rails start and end alike, and the
-# width a multiple of 0.432 um, where the site grid (0.054) and the M5
-# track pitch (0.048) meet.
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set row_height 0.27
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-set core_height [expr { ceil(sqrt($core_area / 2.0) / (2 * $row_height)) * 2 * $row_height }]
-set core_width [expr { ceil(2.0 * $core_height / 0.432) * 0.432 }]
+# The core is the outline fixed at RTL freeze (CORE_WIDTH_UM x
+# CORE_HEIGHT_UM), not sized again from this netlist
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 
 # Keep a margin between die and core for the pins, on every grid
 set margin $::env(CORE_MARGIN)

@@ -45,8 +45,10 @@ Until the scan chains are stitched, each scan flop's SE is on `scan_en` and its 
 
 ## Floorplan
 
-The core is a 2:1 rectangle whose area is the synthesized cell and SRAM area over the starting utilization, `CORE_UTILIZATION` (54%).
-Its height is rounded up to a whole number of row pairs (0.54 um), and its width to a multiple of 0.432 um, where the site grid (0.054 um) and the M5 pitch (0.048 um) meet.
+The core is the 2:1 outline fixed at RTL freeze, `CORE_WIDTH_UM` × `CORE_HEIGHT_UM` (199.152 × 99.360 um).
+It was sized from release 1.1's synthesized cell and SRAM area at the starting utilization, `CORE_UTILIZATION` (54%), with its height rounded up to a whole number of row pairs (0.54 um) and its width to a multiple of 0.432 um, where the site grid (0.054 um) and the M5 pitch (0.048 um) meet.
+Later netlists keep it, because the engine is tiled.
+The gated netlist of release 1.2 starts at 51.3%, so `check_floorplan.tcl` reports the utilization as open while `signoff/pending` lists it under `floorplan_utilization`, and as a failure otherwise.
 The die adds `CORE_MARGIN` (2.16 um) on every side for the pins; that margin is a whole number of rows, sites and M4 and M5 tracks.
 
 A west strip of 15 um holds the port and control logic.
@@ -56,7 +58,7 @@ Both stand on the core's south edge, 0.54 um inside the slab.
 Their pin edges face the same channel of logic, and the backs of neighbouring lanes' SRAMs meet across each slab boundary.
 A soft blockage 5 um wide beside each pin edge keeps global placement out of the rows there, for the address, data and hold buffers.
 
-| Figure | Run of 49,148 synthesized cells |
+| Figure | Release 1.1's run of 49,148 synthesized cells |
 | --- | --- |
 | Core | 199.152 × 99.360 um |
 | Die | 203.472 × 103.680 um |
@@ -95,7 +97,7 @@ A listed control field with no flop was merged by synthesis into an equal regist
 | `4_cts.odb` | `cts.tcl` | clock tree with the SRAMs on the register tree, setup repair with `scan_en` held low, hold repair |
 | `5_1_grt.odb` | `global_route.tcl` | the clock trunk and branches at double spacing, global route with less capacity planned on M2 and M3, then slew, load, setup and hold repair on its parasitics, the changed nets routed again, antennas |
 | `5_2_route.odb` | `detail_route.tcl` | detailed route, capped at `ROUTE_END_ITER` iterations, with the router's markers after every iteration in the reports and their counts in the notes |
-| `5_3_eco.odb` | `eco.tcl` | extraction in a session of its own, repair of slew, load, setup (to 25 ps) and hold (to 6 ps, keeping the 25-ps setup margin) on it, with the constraints read again after the parasitics, the new and resized cells placed with every other cell locked, and only the changed nets and the nets of their neighbours routed again, capped at `ECO_ROUTE_END_ITER` iterations |
+| `5_3_eco.odb` | `eco.tcl` | extraction in a session of its own, repair of slew, load, setup (to 25 ps) and hold (to 7 ps, keeping the 25-ps setup margin) on it, with the constraints read again after the parasitics, the new and resized cells placed with every other cell locked, and only the changed nets and the nets of their neighbours routed again, capped at `ECO_ROUTE_END_ITER` iterations |
 | `6_final.odb` | `finish.tcl` | fill, the final database, DEF, netlist and SPEF |
 
 No path from `scan_en` is timed in the flow (`setup.tcl`), since both sign-off modes hold it constant; repair still sizes its net for slew, load and fanout.
@@ -110,7 +112,7 @@ No path from `scan_en` is timed in the flow (`setup.tcl`), since both sign-off m
 | `check_macros.tcl` | a macro lies outside the core, overlaps another, is not fixed, is turned by 90 degrees, is off the site or row grid, or has an M4 pin off its track | one case for each |
 | `check_power.tcl` | a supply pin is not on VDD or VSS, or `check_power_grid` finds an unconnected part | a cell's VDD pin taken off the net |
 | `slice_check.tcl` | a scripted flop is missing or more than 2 um from its site | a flop moved 3 um east |
-| `check_floorplan.tcl` | the outline is not 2:1 east-west, the starting utilization is not 54%, a macro is off the south edge or lacks its blockage, a pin is off its edge or layer, the clock is not the southmost west pin, scan pins are not south of the router's, signals may use layers other than M2 to M7, the supply pins are not on M9, or the stitched chains do not run from each scan_in to its scan_out over every flop | utilization set to 60%, signals allowed on M8, a router pin on the north edge, a macro off the south edge |
+| `check_floorplan.tcl` | the outline is not 2:1 east-west or not the frozen one, the starting utilization is not 54% and not listed as pending, a macro is off the south edge or lacks its blockage, a pin is off its edge or layer, the clock is not the southmost west pin, scan pins are not south of the router's, signals may use layers other than M2 to M7, the supply pins are not on M9, or the stitched chains do not run from each scan_in to its scan_out over every flop | utilization set to 60%, the utilization miss not listed, the outline 0.432 um wider, signals allowed on M8, a router pin on the north edge, a macro off the south edge |
 
 `make flow-ci` runs every check on `3_2_global.odb`, then `ci_selftest.tcl`, which breaks the database in memory, one case at a time, and passes only if each check fails as it must.
 
