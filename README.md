@@ -91,7 +91,9 @@ Closed: the trial netlist (specification, reference model, RTL at full size, tes
 
 RTL freeze: the RTL was frozen at commit b992cd8 and changed once since, at d2506f5, to gate the registers that load rarely (doc/plan.rst, RTL freeze; doc/design_review.rst, C1 to C5).
 Release 1.1's outline is core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2, the locked limits' largest die area).
-The floorplan sizes the core from the synthesized area at 54% starting utilization, so since d2506f5 main builds a smaller outline, core 194.400 x 97.200 um and die 198.720 x 101.520 um (20,174 um2), with other pin positions than release 1.1's (runs/hold-power.rst, Full build of attempt 3). Take release 1.1 (ec0185d) for a block of 1.1's outline.
+From commit 893ecd1 the floorplan takes that outline from `flow/config.mk` (`CORE_WIDTH_UM`, `CORE_HEIGHT_UM`) and the floorplan check holds the core to it.
+From d2506f5 up to 893ecd1 the floorplan sized the core from the synthesized area at 54% starting utilization, so those commits build a smaller outline, core 194.400 x 97.200 um and die 198.720 x 101.520 um (20,174 um2), with other pin positions than release 1.1's (runs/hold-power.rst, Full build of attempt 3).
+On the gated netlist the fixed outline starts at 51.3% utilization, under the specification's 54%, because that netlist synthesizes about 5% smaller than release 1.1's. Reaching 54% would take a smaller outline or padding, so the miss stands in signoff/pending under `floorplan_utilization`, and the floorplan check reports it as open (runs/hold-power.rst, Trial O).
 
 Timing closure (release 1.0): the second closing run signs off (runs/closure-pass.rst).
 The thread contexts are no longer bit-sliced, global placement caps each lane's band at 50%, the flow times what sign-off times (no path from `scan_en`), global route plans 0.65 of M2 and 0.55 of M3 away and repairs slew, load, setup and hold, the router keeps a marker report after every iteration and stops after iteration 12, and `flow/eco.tcl` repairs on extracted parasitics with the constraints read again after them, to 25 ps of setup and 6 ps of hold.
@@ -119,13 +121,13 @@ Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The ta
   - the ECO's reroute of nine nets took 4,780 s and left 77 router markers, all between clock nets and rails on M1 and M2, the same 77 that the router finds on the detailed route's own database, unchanged, read in a new session; sign-off's routing and DRC checks pass, and its routing check holds such nets to the LEF's spacing, not to their double-spacing rule.
 
 Open:
-- Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding; the flow keeps the 54% rule until that is settled. The ECO's reroute and the 0.1 ps of hold at FF are open with it.
+- Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding. The flow keeps the outline and lists the utilization in signoff/pending. The ECO now repairs hold to 7 ps, against 6 ps, for the 0.8 ps that attempt 3 lost after repair. A closing run of 893ecd1 is the next figure for both.
 - The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
 - The densest 10 x 10 um window of the band after the tree is about 90% (90.0%, 89.4% and 89.3% in lanes 0 to 2), against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout.png).
 - CI's time depends on the machine's load: 19 to 20 minutes on clean clones of 797f701 and 7b06ac5 on an idle machine, 22 minutes beside a detailed route, against the aim of 20.
 - The SRAMs have a typical view only; every figure whose path passes through an SRAM is an estimate.
 - Sign-off adds the 2.5 mW of each SRAM to the SRAM's own model power, which the specification's line does not (runs/ir-drop.rst).
 
-signoff/pending is empty.
+signoff/pending holds one row of the project's own, `floorplan_utilization`, for the starting utilization of 51.3%. The command does not judge rows of that kind, so it does not change its verdict (on attempt 3's build, `--release` with the row present gave SIGNOFF PASS). The floorplan check prints the miss as OPEN and passes while the row stands, and fails without it, so `make own-checks` counts the floorplan check as passed.
 
 Surviving mutants are listed in runs/trial-placement.rst with the reason each one changes nothing at the ports; the round-robin pointer's two mutants are now caught (runs/egress-fairness.rst).
