@@ -323,6 +323,10 @@ A probe (not committed) read the detailed route's own ``5_2_route.odb`` of this 
 Its 77 markers are the ECO's 77, at the same places.
 So the markers do not come from the ECO's two cells or nine nets: the router finds them on the database that it wrote with none, as soon as it reads that database again, and the ECO's iterations cannot clear them.
 Why the routing session saw none is not known.
+A second probe read the same database and printed the clock nets' rule: ``clock_trunk``, with width 0.018 um and spacing 0.036 um on M1, M2 and M3, twice the LEF's M1 and M2 spacing.
+The clocks route on M4 to M7, so their only M1 and M2 shapes are the pin-access vias at the cells, and each marker is such a shape within 0.036 um of a rail.
+A likely cause, by reasoning and not tested, is that the routing session chose those access points under the LEF's spacing, and a new session reads them back as wires of the rule.
+Giving the rule no layers below M4 would remove the difference; it is not tried, since it changes every clock net's route.
 
 Sign-off (``--record``) gave SIGNOFF PASS, 27 checks passed, with ``lock`` not applicable in that clone.
 The release run in the same clone, with the lock in reach, is below.
