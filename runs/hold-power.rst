@@ -453,3 +453,49 @@ Cells after global route           47,889            48,150
 With 1.1's outline the same netlist places and routes globally, with 1,270 hold cells so far against the target of 1,667, and its starting utilization is 51.3%, under the specification's 54% and outside the floorplan check's one point.
 The trial was not routed in detail.
 
+
+Closing run of 893ecd1
+----------------------
+
+``make signoff`` ran on a clean clone of commit 893ecd1 (release 1.1's outline fixed in ``flow/config.mk``, ECO hold margin 7 ps), with an empty build folder and the checkout untouched, at 8 threads, from 05:43 to 10:53 UTC (5 h 10 min).
+It gave SIGNOFF PASS with 28 checks passed (``--record``, lock passed), and every own check passed; the floorplan check printed the starting utilization of 51.3% as open, as listed in signoff/pending.
+``--release`` was not run on it, since the build misses a held target (below).
+
+Up to global route it repeated trial O exactly (38 leaves split, 1,180 + 90 hold cells, setup +7.5 ps, hold +9.1 ps).
+The router reached 0 markers after iteration 4 (21,902, 4,379, 3,668, 217, 0; ``detailed_route`` 5,243 s).
+The ECO found hold +3.7 ps at FF on its extraction, added 4 hold cells and 1 buffer, and reached +7.1 ps::
+
+  5_3_eco: hold repair at a margin of 7 ps: 4 cells added
+  5_3_eco: DRT-1231 on g_lane\[0\].u_lane.u_beats.read_q\[6\]$_SDFFE_PP0P_/SI: unrouted _01243_
+  5_3_eco: DRT-1231 on g_lane\[1\].u_lane.u_spikes.g_entry\[1\].entry_q\[4\]$_DFF_P_/SI: unrouted _05465_
+  5_3_eco: detailed_route took 7671 s
+  5_3_eco: cells: 48155, 5 added; nets rerouted: 14; router markers: 130
+  6_final: setup at slow: worst 41.1 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 4.7 ps
+
+Its reroute ran three times, each stopped by DRT-1231 in iteration 2 on a scan input that the ECO had not touched, and left 130 markers, all M1 and M2 spacing with a clock net, as attempt 3's 77.
+The reroute and the final extraction took 2.4 ps of hold at FF, so the 1 ps added to the margin did not hold.
+
+=================================== ========================= ========================= =========================
+Figure (sign-off)                   Release 1.1 (ec0185d)     Attempt 3 (35c885d)       893ecd1
+=================================== ========================= ========================= =========================
+Hold cells (tree, global route,     3,114 + 221 + 0 = 3,335   1,128 + 47 + 1 = 1,176    1,180 + 90 + 4 = 1,274
+ECO)
+Logic power at TT                   16.949 mW                 12.884 mW                 13.056 mW
+Setup at SS                         +31.7 ps                  +44.5 ps                  +41.1 ps
+Hold at FF / SS / TT                +8.1 / +24.9 / +17.4 ps   +5.9 / +19.8 / +12.3 ps   +4.7 / +27.1 / +15.2 ps
+Clock slew at TT                    37.3 ps                   39.0 ps                   33.5 ps
+Clock insertion SS / TT / FF        320.3 / 252.8 / 216.6 ps  314.9 / 244.4 / 210.2 ps  325.7 / 255.5 / 217.1 ps
+Clock skew SS / TT / FF             58.4 / 51.5 / 48.9 ps     63.7 / 51.0 / 48.8 ps     71.3 / 60.4 / 55.1 ps
+Port registers from the mean (SS)   26.7 ps                   26.7 ps                   39.3 ps
+Placed cells                        51,806                    45,244                    45,464
+Cell area                           8,949.3 um2               8,459.6 um2               8,483.1 um2
+Densest 10 um window after the tree 90.0, 89.4, 89.3%         88.8, 89.9, 90.3%         91.0, 90.0, 90.1%
+IR drop VDD / VSS                   1.79 / 1.58%              1.51 / 1.82%              1.79 / 1.57%
+Die                                 203.472 x 103.680 um      198.720 x 101.520 um      203.472 x 103.680 um
+Starting utilization                53.6%                     53.7%                     51.3% (pending)
+=================================== ========================= ========================= =========================
+
+The worst hold path at FF runs from ``u_config_decoder.cfg_wdata[53]`` to the state SRAM's ``wd_in[53]`` of lane 0 (+4.675 ps).
+Both recovery targets are met (1,274 hold cells, 13.056 mW), but hold at FF misses the held +6 ps, so release 1.2 is not declared from this build.
+Power by group (``flow/report_power.py``): clock-tree buffers and wires 4.184 mW, flops 3.943, other logic 4.453, dummy loads 0.252, clock gates 0.187, hold cells 0.036.
+The views, views-check and hold report were not run on this build.

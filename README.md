@@ -119,6 +119,7 @@ Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The ta
   - the outline is not release 1.1's (above);
   - hold at FF is +5.9 ps in sign-off, under the ECO's 6 ps;
   - the ECO's reroute of nine nets took 4,780 s and left 77 router markers, all between clock nets and rails on M1 and M2, the same 77 that the router finds on the detailed route's own database, unchanged, read in a new session; sign-off's routing and DRC checks pass, and its routing check holds such nets to the LEF's spacing, not to their double-spacing rule.
+- The closing run of 893ecd1 (release 1.1's outline, ECO hold margin 7 ps; `make signoff` on a clean clone, 5 h 10 min) gave SIGNOFF PASS with every own check passing, 1,274 hold cells and 13.056 mW of logic power, but hold at FF is +4.7 ps against the held +6 ps: the ECO's reroute ran three times after DRT-1231 and took 2.4 ps from its +7.1 ps. Release 1.2 is not declared (runs/hold-power.rst, Closing run of 893ecd1).
 
 Open:
 - Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding. The flow keeps the outline and lists the utilization in signoff/pending. The ECO now repairs hold to 7 ps, against 6 ps, for the 0.8 ps that attempt 3 lost after repair. A closing run of 893ecd1 is the next figure for both.
