@@ -122,7 +122,7 @@ Release 1.2, hold-cell and power recovery (runs/hold-power.rst), is open. The ta
 - The closing run of 893ecd1 (release 1.1's outline, ECO hold margin 7 ps; `make signoff` on a clean clone, 5 h 10 min) gave SIGNOFF PASS with every own check passing, 1,274 hold cells and 13.056 mW of logic power, but hold at FF is +4.7 ps against the held +6 ps: the ECO's reroute ran three times after DRT-1231 and took 2.4 ps from its +7.1 ps. Release 1.2 is not declared (runs/hold-power.rst, Closing run of 893ecd1).
 
 Open:
-- Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding. The flow keeps the outline and lists the utilization in signoff/pending. The ECO now repairs hold to 7 ps, against 6 ps, for the 0.8 ps that attempt 3 lost after repair. A closing run of 893ecd1 is the next figure for both.
+- Release 1.2: the outline of release 1.1 with the smaller netlist of d2506f5 starts at 51.3% utilization, under the specification's 54%, so the two targets cannot both hold on this RTL without padding. The flow keeps the outline and lists the utilization in signoff/pending. The ECO now repairs hold to 7 ps, against 6 ps, for the 0.8 ps that attempt 3 lost after repair. On the closing run of 893ecd1 that margin did not hold: the reroute took 2.4 ps. Next untried steps: give the clock rule no layers below M4, which likely causes the clock markers and the reroute's DRT-1231 tries, and repair hold again after the reroute.
 - The detailed route took 6,058 s (101 minutes) in release 1.1's closing run, 11 minutes over the aim of 90 minutes at 8 threads, on a machine that ran nothing else. Iterations 0 to 2 take 4,438 s over the register file's rows, as on 1.0; no change aimed at them has been tried (runs/route-time.rst).
 - The densest 10 x 10 um window of the band after the tree is about 90% (90.0%, 89.4% and 89.3% in lanes 0 to 2), against the plan's aim of 70%. The register file's 24-bit words fill columns 0 to 23 and their multiplexers crowd those columns, while the band east of them holds few cells (runs/layout.png).
 - CI's time depends on the machine's load: 19 to 20 minutes on clean clones of 797f701 and 7b06ac5 on an idle machine, 22 minutes beside a detailed route, against the aim of 20.
