@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: a ceiling of twice the 50,000-cell estimate
-cells = 100000
+# planned size: the estimate of about 50,000 placed cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
