@@ -17,6 +17,7 @@ module config_decoder #(
   output logic                   status_clear,
   output logic                   bad_packet,
   output logic                   config_busy,
+  output logic                   config_header,
 
   // lane configuration ports
   output logic [LANES-1:0]       cfg_valid,
@@ -408,10 +409,12 @@ module config_decoder #(
     end
   end
 
-  // A read or write packet in flight, or the header that opens one, holds a
-  // timestep start. The state read stays open until its last flit has left
-  // the outbound register.
-  assign config_busy = state_q != IDLE || (header && !head_status) || response_open_q || response_in_output;
+  // A read or write packet in flight holds a timestep start. The state read
+  // stays open until its last flit has left the outbound register.
+  assign config_busy = state_q != IDLE || response_open_q || response_in_output;
+
+  // A header taken at the edge of a new start goes first
+  assign config_header = header && !head_status;
 
   assign status_clear = status_load;
   assign bad_packet = bad_packet_q;

@@ -60,6 +60,7 @@ module neuron_engine #(
   logic [LANES-1:0]       cfg_rvalid;
   logic [LANES-1:0][63:0] cfg_rdata;
   logic                   config_busy;
+  logic                   config_header;
   logic                   status_clear;
   logic                   bad_packet;
 
@@ -105,6 +106,7 @@ module neuron_engine #(
     .status_clear       (status_clear),
     .bad_packet         (bad_packet),
     .config_busy        (config_busy),
+    .config_header      (config_header),
     .cfg_valid          (cfg_valid),
     .cfg_op             (cfg_op),
     .cfg_addr           (cfg_addr),
@@ -127,6 +129,7 @@ module neuron_engine #(
     .ts_start         (ts_start),
     .ts_done          (ts_done),
     .config_busy      (config_busy),
+    .config_header    (config_header),
     .bad_packet       (bad_packet),
     .status_clear     (status_clear),
     .running          (running),

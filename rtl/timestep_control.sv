@@ -12,6 +12,7 @@ module timestep_control #(
 
   // configuration decoder
   input  logic             config_busy,
+  input  logic             config_header,
   input  logic             bad_packet,
   input  logic             status_clear,
   output logic             running,
@@ -61,9 +62,11 @@ module timestep_control #(
     lanes_live_q <= !reset;
   end
 
-  // decide the start against open packets and responses
-  assign fire = !running_q && (start_capture_q || start_pending_q) && !config_busy;
-  assign hold = !running_q && !start_pending_q && start_capture_q && config_busy;
+  // Decide the start against open packets and responses. Only a new start
+  // gives way to a header taken at its edge. A pending start fires once no
+  // packet is open, and a header taken in that cycle parks until ts_done.
+  assign fire = !running_q && !config_busy && (start_pending_q || (start_capture_q && !config_header));
+  assign hold = !running_q && !start_pending_q && start_capture_q && (config_busy || config_header);
   assign drop = start_capture_q && (running_q || start_pending_q);
 
   // detect the end of the timestep

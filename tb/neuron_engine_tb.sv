@@ -1752,6 +1752,157 @@ module neuron_engine_tb;
     check_case_state();
   endtask
 
+  // A held ts_start against packets that follow back to back. The start
+  // must fire in the first cycle with no packet open, and a header taken
+  // from then on waits with rt_in_ready low until ts_done.
+  localparam longint HeldWindow = 12;
+
+  // Check that the header taken last waits until ts_done and that the
+  // timestep ran from the edge given, then let the packets behind it in
+  task automatic check_held_header(int done_before, int taken, longint from_edge, longint reference,
+                                   string what);
+    bit reported = 0;
+    set_wait(20000);
+    while (done_count == done_before) begin
+      a_held_ready: assert (reported || (rt_in_ready !== 1'b1 && rt_in_taken == taken))
+        else begin
+          report_error($sformatf("%s: rt_in_ready high or %0d more flits taken before ts_done", what,
+                                 rt_in_taken - taken));
+          reported = 1;
+        end
+      check_wait($sformatf("ts_done after %s", what));
+    end
+    a_held_start: assert (done_edge - from_edge >= reference - HeldWindow
+                          && done_edge - from_edge <= reference + HeldWindow)
+      else report_error($sformatf("%s: ts_done %0d cycles after edge %0d, a timestep takes about %0d", what,
+                                  done_edge - from_edge, from_edge, reference));
+    $display("[%0d] %s: ts_done %0d cycles after edge %0d, header held until then", cycle, what,
+             done_edge - from_edge, from_edge);
+    wait_rt_in_idle();
+  endtask
+
+  // Wait for a number of flits taken, return the edge of the last one
+  task automatic wait_taken(int count, output longint taken_edge);
+    set_wait(20000);
+    while (rt_in_taken < count)
+      check_wait($sformatf("%0d flits taken", count));
+    taken_edge = rt_in_taken_edge;
+  endtask
+
+  task automatic open_step(int step);
+    queue_case_beats(step);
+    wait_prefill();
+    expect_case_spikes(step);
+  endtask
+
+  task automatic test_held_start();
+    logic [63:0] stored[$];
+    logic [63:0] words[$];
+    logic [15:0] entries[$];
+    logic [29:0] after;
+    longint      reference;
+    longint      cycles;
+    longint      packet_end;
+    longint      header_edge;
+    int          done_before;
+    int          taken;
+    int          address;
+    int          final_step;
+
+    load_case(pick_case("sigma_delta"));
+    if (steps < 4)
+      fatal($sformatf("case %s has %0d timesteps, the held start test needs 4", case_name, steps));
+    configure_case("lane");
+    final_step = steps - 1;
+    for (int i = 0; i < 4; i++)
+      entries.push_back(table_mem[i]);
+
+    // timestep 0: the length of a timestep started on an idle engine
+    run_case_step(0, 1, 0, reference);
+
+    // timestep 1: ts_start during a read response, a table write behind it
+    $display("[%0d] timestep 1: ts_start during a read response, a table write queued behind it", cycle);
+    done_before = done_count;
+    open_step(1);
+    taken = responses_done;
+    push_flit(make_header(OpStateRead, 0, 1, 0, 256), ReadHeader);
+    send_table(0, 0, 0, entries);
+    set_wait(2000);
+    while (response_flits_left == 0)
+      check_wait("a read response header");
+    pulse_start();
+    set_wait(20000);
+    while (responses_done == taken)
+      check_wait("the end of a read response");
+    wait_taken(rt_in_taken + 1, header_edge);
+    a_after_response: assert (header_edge > response_end_edge)
+      else report_error("table header taken before the read response ended");
+    check_held_header(done_before, rt_in_taken, response_end_edge, reference, "header after a read response");
+    read_status(after);
+    check_case_status(1, after, 0);
+
+    // timestep 2: ts_start with a reserved header, a table write behind it
+    $display("[%0d] timestep 2: ts_start at the edge of a reserved header, a table write queued behind it", cycle);
+    done_before = done_count;
+    open_step(2);
+    step_open = 1;
+    spikes_seen = 0;
+    clear_lane_order();
+    taken = rt_in_taken;
+    push_flit(make_header(3'b110, 0, 0, 0, 1), PlainFlit, 1);
+    send_table(0, 0, 0, entries);
+    wait_taken(taken + 2, header_edge);
+    check_held_header(done_before, taken + 2, start_flit_edge, reference, "header after a reserved packet");
+    read_status(after);
+    check_case_status(2, after, BadPacket);
+
+    for (int step = 3; step < final_step; step++)
+      run_case_step(step, 1, 0, cycles);
+
+    // Last timestep: twelve state writes back to back, ts_start in the
+    // first. Its two words are the ones stored now, on neurons that the
+    // timestep changes, so the first write must land before the timestep
+    // and the other eleven after it.
+    $display("[%0d] timestep %0d: ts_start during the first of twelve state writes", cycle, final_step);
+    read_state(0, 0, 256, stored);
+    address = -1;
+    for (int i = 0; i < 255 && address < 0; i++)
+      if (stored[i] != state_final_mem[i] && stored[i + 1] != state_final_mem[i + 1])
+        address = i;
+    if (address < 0)
+      fatal($sformatf("case %s: no two neighbouring neurons of lane 0 change in timestep %0d", case_name, final_step));
+    done_before = done_count;
+    open_step(final_step);
+    step_open = 1;
+    spikes_seen = 0;
+    clear_lane_order();
+    taken = rt_in_taken;
+    push_flit(make_header(OpState, 0, 0, address, 2));
+    push_flit(stored[address][31:0]);
+    push_flit(stored[address][63:32], PlainFlit, 1);
+    push_flit(stored[address + 1][31:0]);
+    push_flit(stored[address + 1][63:32]);
+    for (int packet = 1; packet < 12; packet++) begin
+      int lane = packet % lanes;
+      int start = (address + 2 * packet + 2) % 256;
+      words.delete();
+      for (int i = 0; i < 2; i++) begin
+        words.push_back(random_word());
+        replaced_state[lane * 256 + ((start + i) % 256)] = words[i];
+      end
+      send_state(0, lane, start, words);
+    end
+    wait_taken(taken + 5, packet_end);
+    wait_taken(taken + 6, header_edge);
+    a_back_to_back: assert (header_edge == packet_end + 1)
+      else report_error($sformatf("bench: second header taken at edge %0d, first packet ended at %0d", header_edge,
+                                  packet_end));
+    check_held_header(done_before, taken + 6, packet_end, reference, "second of twelve state writes");
+    read_status(after);
+    check_case_status(final_step, after, 0);
+    check_case_state();
+  endtask
+
   task automatic test_beats();
     header_noise = 1;
     run_case(pick_case("beats_missing"), "lane");
@@ -2103,6 +2254,7 @@ module neuron_engine_tb;
       "ready": test_ready();
       "stalls": test_stalls();
       "start": test_start();
+      "held_start": test_held_start();
       "beats": test_beats();
       "reset": test_reset();
       "gaps": test_gaps();
