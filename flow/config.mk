@@ -63,7 +63,7 @@ export SETUP_SLACK_MARGIN = 0
 # hold repair after the tree and at global route aims this far (ps) above
 # zero: sign-off's +6 ps plus the step from estimated to extracted hold
 # slack, which was -3.1 ps at the first percentile on release 1.1
-# (runs/hold-power.rst); the ECO repairs the few beyond it at 6 ps
+# (runs/hold-power.rst); the ECO repairs the few beyond it at 7 ps
 export HOLD_MARGIN_PS = 9
 # and leaves setup at least this far (ps) above zero. Without it, hold
 # buffers on rt_out_ready took setup after the tree from +91.3 to +1.3 ps

@@ -141,17 +141,14 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 note "setup repair at a margin of $setup_margin ps: [expr { [sta::network_leaf_instance_count] - $before }] cells added"
 unset_case_analysis [get_ports scan_en]
 
-# Repair hold with scan_en free. On extracted wires the flow's hold slack
-# equalled sign-off's in the first pass (+4.7 ps both), so the earlier
-# stages' 15 ps for the step from estimates is not needed here: at 15 ps
-# the first pass's ECO added 302 hold buffers to a block whose worst hold
-# was +4.7 ps. The margin is 6 ps, since a block's hold read 4 to 6 ps
-# worse in flat timing of a top than alone (signoff help closing,
-# ASAP7 at 20,000 cells and more). At 2 ps the closing run ended at
-# +3.9 ps at FF, and its final database had 5 endpoints under 10 ps there.
-# Repair aims 1 ps higher, at 7 ps: on attempt 3's closing run the ECO's
-# reroute and the final extraction took 0.8 ps of the +6.7 ps that repair
-# left at FF (runs/hold-power.rst).
+# Repair hold with scan_en free, to 7 ps above zero. On extracted wires the
+# flow's hold slack equals sign-off's, so the margin of the earlier stages
+# for the step from estimates (HOLD_MARGIN_PS, 9 ps) is not needed here.
+# Sign-off aims at +6 ps, since a block's hold reads 4 to 6 ps worse in flat
+# timing of a top than alone (signoff help closing, ASAP7 at 20,000 cells
+# and more). Repair aims 1 ps higher because the reroute and the final
+# extraction take part of what repair leaves: 0.8 ps on attempt 3's closing
+# run and 2.4 ps on the closing run of 893ecd1 (runs/hold-power.rst).
 # Hold repair backs out a buffer that takes the worst setup slack below
 # its setup margin, which is 0 unless given. A trial of this stage on the
 # closing run's routed database, without the setup margin here, took the
