@@ -2253,7 +2253,14 @@ module neuron_engine_tb;
       "config": test_config();
       "ready": test_ready();
       "stalls": test_stalls();
-      "start": test_start();
+      // The sign-off bench takes twelve runs at most, so the held start
+      // follows the start test in its run, after a reset that takes the
+      // timestep sequence back to 0
+      "start": begin
+        test_start();
+        reset_engine(4);
+        test_held_start();
+      end
       "held_start": test_held_start();
       "beats": test_beats();
       "reset": test_reset();

@@ -32,7 +32,6 @@ all_runs=(
   "+test=ready +seed=2"
   "+test=stalls +seed=3"
   "+test=start +seed=4"
-  "+test=held_start +seed=7"
   "+test=beats"
   "+test=reset +seed=5"
   "+test=gaps +seed=6"
