@@ -7,7 +7,7 @@ Ports, packets and the outcome of every request are in the interface document (N
 
 The figures below come from the closing run of release 1.1, ``make signoff`` on a clean clone of commit ec0185d (runs/route-time.rst, Closing run of release 1.1), which sign-off passes: setup +31.7 ps at SS and hold +8.1 ps at FF, routing, DRC, LVS, electrical and IR drop clean.
 Release 1.1 is that build (the README); release 1.0 (commit 63a37be) had the same outline, pins, budgets and views.
-Build the views from commit ec0185d. From commit d2506f5 on, the gated RTL synthesizes to less area, and the floorplan, which sizes the core from that area, gives a smaller outline with other pin positions (README, Status).
+The floorplan takes the outline fixed at RTL freeze (``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM`` in flow/config.mk), and the floorplan check fails any other, so every build has the outline and pin map given here.
 
 Outline and pins
 ----------------

@@ -5,6 +5,7 @@ The neuron engine has one clock, ``clk``, and every port is synchronous to its r
 The router's flit clock is the same clock.
 Every input is captured by a flop with no logic in front of it, and every output comes straight from a flop, with one exception: ``rt_out_ready`` drives the load enable of the outbound flit register and the pop of the spike FIFOs directly.
 All valid/ready ports follow the usual rule: a transfer happens at a rising edge where valid and ready are both high, and a sender holds its data and valid until that edge.
+While idle, ``rt_in_ready`` is high at every second edge, so a header waits at most one cycle, and the data flits of a write are taken at every edge.
 
 Ports
 -----
@@ -57,6 +58,8 @@ Bits          Field
 Beats of one timestep come in update order: local index 0 for lanes 0, 1 and 2, then local index 1, and so on.
 After the last beat of a timestep, the partition sends one end beat to each lane, with the end bit set, the lane in bits 33:32, the timestep's sequence number, and the other fields zero.
 The first timestep after reset has sequence number 0, and each later one adds one, modulo 4.
+The partition must never send a lane a beat of a later timestep before all of that lane's beats of the current one, nor a beat from two or more timesteps back.
+Either waits at the head of the FIFO, which then fills and stops the port for every lane.
 Beats can arrive before ``ts_start``, and wait in the lane's input FIFO.
 ``syn_ready`` can fall in any cycle, for example while a lane's FIFO is full.
 A beat whose lane field names an absent lane is taken and dropped, and sets ``beat_lane``.
@@ -97,7 +100,8 @@ Spikes leave on ``rt_out`` while the lanes run.
 When the last spike flit is accepted after the lanes have finished, ``ts_done`` is sampled high at the second edge after the one that accepts it.
 A status flit or read response waiting in the outbound register does not hold ``ts_done`` back.
 
-A P-microword model takes 256 x P cycles plus the pipeline fill.
+A P-microword model takes 256 x P + 21 cycles in this build, with beats supplied ahead of need.
+The synapse port takes one beat a cycle, so a program shorter than ``LANES`` microwords takes at least 256 x ``LANES`` cycles.
 With a 20-microword model on all lanes, the specification's limit is 5,200 cycles from the edge that samples ``ts_start`` to the edge that samples ``ts_done`` high at the router side, with ``rt_out_ready`` held high and beats supplied ahead of need.
 
 The spike flits of one neuron leave in the order in which its program emits them.
@@ -214,13 +218,19 @@ Case                                             Outcome
 response is open
 ``ts_start`` during a packet or read response    Held, and ``start_pending`` is set, until the packet's last flit is
                                                  taken or the response's last flit is accepted. Then the timestep
-                                                 starts.
+                                                 starts. A header taken after that last flit is held as during a
+                                                 timestep.
 ``ts_start`` and a header at the same edge       The header goes first and ``ts_start`` is held until that packet
                                                  ends, as above. The timestep control makes this choice for both.
 ``ts_start`` during a timestep, or while         Dropped, and ``start_dropped`` is set
 another is held
+``ts_start`` at the end of a timestep            A ``ts_start`` sampled at the edge before the one that samples
+                                                 ``ts_done`` high, or later, starts the next timestep; one sampled
+                                                 earlier is dropped.
 ``ts_start`` during reset                        Ignored, with no flag
 Status read during a timestep                    Carried out at once. Its flit goes ahead of waiting spike flits.
+                                                 A status read that names an absent lane is carried out at once
+                                                 too: it sets ``bad_packet`` and sends no flit.
 Any other packet during a timestep               The header is taken, then ``rt_in_ready`` stays low until
                                                  ``ts_done``. The packet is then carried out, and a ``ts_start``
                                                  that comes meanwhile is held. A reserved or bad packet is held
@@ -257,8 +267,9 @@ Reset during                   Outcome
 ============================== ==================================================================================
 A timestep                     The timestep is abandoned without ``ts_done``. Waiting spikes are discarded. Each
                                neuron's state word holds whatever its last completed store wrote.
-A packet                       The packet is lost. The router's port is reset together with the engine, so the
-                               first flit after reset is a header.
+A packet                       Its words whose last flit was taken before E0 are written, and the rest of the
+                               packet is lost. The router's port is reset together with the engine, so the first
+                               flit after reset is a header.
 A read response                The response is cut, and its remaining flits are never sent.
 A stall                        The stall is cleared, and the spike FIFOs are emptied.
 The synapse stream             The input FIFOs are emptied and every lane expects sequence 0 and index 0. The

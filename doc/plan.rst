@@ -104,6 +104,7 @@ op   Name     Operation
               4 bits 47:34 of the thread's beat, zero-extended (the program flags in bits 13:3, the end bit in
               bit 2 and the sequence number in bits 1:0), 5 to 7 zero.
               Variables and the counter are read from the neuron's state word.
+              A neuron that runs with zero input reads zero with fn = 3 and fn = 4.
 9    ST       The neuron's state word = {refractory counter, rb, ra}: ra into variable 0, rb into variable 1
 10   CDN      Refractory countdown: if the refractory counter is not zero, subtract one and branch to target
 11   SETC     Refractory counter = imm16, unsigned
@@ -258,6 +259,9 @@ The engine is one flat level, so the timing that the sign-off command reports is
 RTL freeze
 ----------
 
-The RTL was frozen at commit b992cd8 and changed once since, at commit d2506f5, to add the gates of the registers that load rarely, with sign-off's power report of release 1.1 as its reason (doc/design_review.rst, C2); every name that the limits and the floorplan scripts use is kept.
+The RTL was frozen at commit b992cd8 and changed twice since.
+Commit d2506f5 adds the gates of the registers that load rarely, with sign-off's power report of release 1.1 as its reason (doc/design_review.rst, C2).
+Commit 309f7bf makes a pending ``ts_start`` fire in the first cycle in which no packet or read response is open, as the interface gives it (Neuron engine interface, Where requests meet).
+Both keep every name that the limits and the floorplan scripts use.
 The outline is fixed with it: core 199.152 x 99.360 um and die 203.472 x 103.680 um (21,096 um2), a 2:1 rectangle with the long side east-west, from 54% starting utilization.
 After the freeze, an RTL change needs a reason from a sign-off report, the review table or a failing test, and the commit that makes it gives that reason.
