@@ -52,6 +52,12 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Scan
+
+# chains stitched after placement (flow/scan_stitch.tcl), read again by the
+# reorder after the tree (flow/scan_reorder.tcl); the specification asks for 8
+export SCAN_CHAINS = 8
+
 # Placement and repair
 
 # global placement's target density, with the scripted flops counted in

@@ -9,7 +9,7 @@
 # cells on the shift path. With SCAN_REORDER at 0 the chains keep their
 # order. Writes $out/4_cts_chains.tsv for the flush either way.
 
-set reorder_chain_count 8
+set reorder_chain_count $::env(SCAN_CHAINS)
 
 # cost of a hop to a later leaf, in um per ps of lateness
 set late_leaf_cost 4.0

@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 load_stage $::env(SCAN_INPUT)
 set block [ord::get_db_block]
-set chain_count 8
+set chain_count $::env(SCAN_CHAINS)
 
 # Centre of an instance or a port's pin in microns
 proc centre { object } {
