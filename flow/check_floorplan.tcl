@@ -1,4 +1,4 @@
-# Floorplan and scan targets
+# Floorplan targets
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -168,68 +168,6 @@ foreach net_name {VDD VSS} {
   if { ![llength $pin_layers] || [lsort -unique $pin_layers] != "M9" } {
     lappend problems "$net_name pins on [lsort -unique $pin_layers], not M9"
   }
-}
-
-# scan chains, once stitched: every flop's SI comes from another flop or a
-# scan_in port, and each chain runs from scan_in[k] to scan_out[k]
-set flops {}
-set on_chain 0
-foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
-    continue
-  }
-  lappend flops $inst
-  set si [[$inst findITerm SI] getNet]
-  if { $si == "NULL" } {
-    continue
-  }
-  foreach bterm [$si getBTerms] {
-    if { [string match scan_in* [$bterm getName]] } {
-      incr on_chain
-    }
-  }
-  foreach iterm [$si getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getInst] != $inst && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
-      incr on_chain
-    }
-  }
-}
-set unstitched [expr { [llength $flops] - $on_chain }]
-if { $unstitched == [llength $flops] } {
-  note "scan chains: not stitched yet at this stage"
-} elseif { $unstitched } {
-  lappend problems "$unstitched of [llength $flops] scan flops are off the chains"
-} else {
-  set covered 0
-  for { set chain 0 } { $chain < 8 } { incr chain } {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set visited [dict create]
-    while { 1 } {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if { [$iterm getMTerm] != "NULL" && [[$iterm getMTerm] getName] == "SI" } {
-          set next [$iterm getInst]
-        }
-      }
-      if { $next == "" || [dict exists $visited $next] } {
-        break
-      }
-      dict set visited $next 1
-      incr length
-      set net [[$next findITerm QN] getNet]
-    }
-    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-    if { $out_bterm == "NULL" || [$out_bterm getNet] != $net } {
-      lappend problems "chain $chain does not end at scan_out\[$chain\]"
-    }
-    set covered [expr { $covered + $length }]
-    lappend lengths $length
-  }
-  if { $covered != [llength $flops] } {
-    lappend problems "chains hold $covered of [llength $flops] scan flops"
-  }
-  note "scan chains: lengths $lengths"
 }
 
 note [format "floorplan: core %.3f x %.3f um, starting utilization %.1f%%, %d macros, %d soft blockages" \

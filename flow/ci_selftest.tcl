@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 load_stage $out/3_2_global.odb
 set ::env(FLOW_GRID_CHECK) floorplanning
+set ::env(SCAN_CHECK_STAGE) placed
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set here [file dirname [info script]]
@@ -24,7 +25,7 @@ proc expect_failure { case check } {
 }
 
 # The checks pass on the database as it stands
-foreach check {check_constraints check_macros check_power slice_check check_floorplan} {
+foreach check {check_constraints check_macros check_power slice_check check_floorplan check_scan} {
   if { [catch { source $here/$check.tcl } message] } {
     utl::error FLW 90 "selftest: $check fails on the unbroken database: $message"
   }
@@ -137,6 +138,81 @@ set macro_y [lindex [$macro getLocation] 1]
 move_to $macro [lindex [$macro getLocation] 0] [expr { $macro_y + 270 }]
 expect_failure "macro off the south edge" check_floorplan
 move_to $macro [lindex [$macro getLocation] 0] $macro_y
+
+# Scan: the chain count setting off the specification's
+set saved_chains $::env(SCAN_CHAINS)
+set ::env(SCAN_CHAINS) 7
+expect_failure "SCAN_CHAINS set to 7" check_scan
+set ::env(SCAN_CHAINS) $saved_chains
+
+# Scan: scan_out[7] renamed, so the port is missing
+set port [$block findBTerm "scan_out\[7\]"]
+$port rename scan_spare
+expect_failure "scan_out\[7\] missing" check_scan
+$port rename "scan_out\[7\]"
+
+# Recreate an instance on another master, with its nets and place
+proc replace_master { inst master } {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create [ord::get_db_block] $master $name]
+  dict for {pin net} $nets {
+    set iterm [$new findITerm $pin]
+    if { $iterm != "NULL" } {
+      $iterm connect $net
+    }
+  }
+  $new setOrient $orient
+  $new setLocation {*}$location
+  $new setPlacementStatus $status
+  return $new
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend scan_flops $inst
+  }
+}
+
+# Scan: one flop swapped back to its non-scan twin
+set flop [lindex $scan_flops 0]
+set scan_master [$flop getMaster]
+regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [$scan_master getName] -> drive vt
+set flop [replace_master $flop [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt]]
+expect_failure "[plain_name $flop] back on DFFHQNx${drive}_ASAP7_75t_$vt" check_scan
+set flop [replace_master $flop $scan_master]
+lset scan_flops 0 $flop
+
+# Scan: one flop stitched to another before the stitch
+set previous [lindex $scan_flops 1]
+set scan_pin [$flop findITerm SI]
+$scan_pin disconnect
+$scan_pin connect [[$previous findITerm QN] getNet]
+expect_failure "one SI on another flop's QN at the placed stage" check_scan
+$scan_pin disconnect
+$scan_pin connect [[$flop findITerm QN] getNet]
+
+# Scan: one scan enable taken off scan_en
+set enable [$flop findITerm SE]
+set enable_net [$enable getNet]
+$enable disconnect
+expect_failure "scan enable off scan_en" check_scan
+$enable connect $enable_net
+
+# Scan: the placed database taken for a stitched one
+set ::env(SCAN_CHECK_STAGE) stitched
+expect_failure "no flop on a chain at the stitched stage" check_scan
+set ::env(SCAN_CHECK_STAGE) placed
 
 # Constraints: an output left without an output delay
 set output [lindex [lsort [lmap port [all_outputs] { get_full_name $port }]] 0]
