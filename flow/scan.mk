@@ -8,12 +8,14 @@ SCAN_INPUT ?= $(BUILD)/3_place.odb
 # four, so these runs take four threads, not the flow's eight
 SCAN_THREADS := 4
 
-.PHONY: scan scan-flush scan-flush-selftest reset-x reset-x-selftest scan-ci
+.PHONY: scan scan-check scan-check-selftest scan-flush scan-flush-selftest reset-x reset-x-selftest scan-ci
 
 scan: $(SCAN_BUILD)/3_scan.odb
+scan-check: $(SCAN_BUILD)/3_scan_chains.rpt
+scan-check-selftest: $(SCAN_BUILD)/scan_selftest.log
 scan-flush: $(SCAN_BUILD)/flush.log
 reset-x: $(SCAN_BUILD)/reset_x.log
-scan-ci: scan-flush scan-flush-selftest reset-x reset-x-selftest
+scan-ci: scan-check scan-check-selftest scan-flush scan-flush-selftest reset-x reset-x-selftest
 
 # Stitch the chains on the placed database
 $(SCAN_BUILD)/3_scan.stamp: $(SCAN_INPUT) flow/setup.tcl flow/scan_stitch.tcl flow/config.mk $(SDC) FORCE
@@ -30,6 +32,33 @@ $(SCAN_BUILD)/3_scan.odb: $(SCAN_BUILD)/3_scan.stamp
 
 $(SCAN_BUILD)/3_scan.v $(SCAN_BUILD)/chains.tsv: $(SCAN_BUILD)/3_scan.odb
 	@test -f $@
+
+# Walk every chain of the stitched database, against the chains file
+$(SCAN_BUILD)/3_scan_chains.stamp: $(SCAN_BUILD)/3_scan.odb $(SCAN_BUILD)/chains.tsv flow/setup.tcl \
+		flow/scan_check.tcl flow/check_scan.tcl flow/config.mk FORCE
+	$(stamp)
+
+$(SCAN_BUILD)/3_scan_chains.rpt: $(SCAN_BUILD)/3_scan_chains.stamp
+	@rm -f $@
+	$(ORFS) NUM_CORES=$(SCAN_THREADS) FLOW_OUT=$(abspath $(SCAN_BUILD)) LOG_DIR=$(abspath $(SCAN_BUILD))/logs \
+		SCAN_CHECK_INPUT=$(abspath $(SCAN_BUILD))/3_scan.odb SCAN_CHECK_STAGE=stitched \
+		SCAN_CHECK_CHAINS=$(abspath $(SCAN_BUILD))/chains.tsv SCAN_CHECK_REPORT=$(abspath $@) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scan_check.tcl RUN_LOG_NAME_STEM=3_scan_chains FLOW_STAGE=3_scan_chains
+	@test -f $@
+
+# The walk must pass with buffers on the chains and fail on each broken chain
+$(SCAN_BUILD)/scan_selftest.stamp: $(SCAN_BUILD)/3_scan.odb $(SCAN_BUILD)/chains.tsv flow/setup.tcl \
+		flow/scan_selftest.tcl flow/check_scan.tcl flow/config.mk FORCE
+	$(stamp)
+
+$(SCAN_BUILD)/scan_selftest.log: $(SCAN_BUILD)/scan_selftest.stamp
+	@rm -f $@
+	$(ORFS) NUM_CORES=$(SCAN_THREADS) FLOW_OUT=$(abspath $(SCAN_BUILD)) LOG_DIR=$(abspath $(SCAN_BUILD))/logs \
+		SCAN_CHECK_INPUT=$(abspath $(SCAN_BUILD))/3_scan.odb SCAN_CHECK_STAGE=stitched \
+		SCAN_CHECK_CHAINS=$(abspath $(SCAN_BUILD))/chains.tsv \
+		run RUN_SCRIPT=$(CURDIR)/flow/scan_selftest.tcl RUN_LOG_NAME_STEM=scan_selftest FLOW_STAGE=scan_selftest \
+		| tee $@.part
+	@mv $@.part $@
 
 # Flush every chain of the stitched netlist
 $(SCAN_BUILD)/flush.stamp: $(SCAN_BUILD)/3_scan.v $(SCAN_BUILD)/chains.tsv tests/scan/run.sh \
