@@ -167,6 +167,7 @@ clean:
 # the project's own checks. An own check that fails must stand in
 # signoff/pending under its key, a row each, as the command's misses do.
 OWN_CHECKS = floorplan:flow-ci \
+	scan_chains:scan-check,final-scan-check,scan-check-selftest \
 	scan_flush:final-flush,scan-flush-selftest \
 	reset_x:reset-x,reset-x-selftest \
 	clock_tree:final-clock,clock-check-selftest \

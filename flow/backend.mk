@@ -25,7 +25,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_OUT=$(abspath $(BACKEND))
 
 .PHONY: cts clock-check clock-check-selftest global-route detail-route eco finish gds backend final-flush views \
-	final-clock final-check-slvt final-check-slice
+	final-clock final-check-slvt final-check-slice final-scan-check
 
 cts: $(BACKEND)/4_cts.odb
 clock-check: $(BACKEND)/4_cts_clock_slow.rpt $(BACKEND)/4_cts_clock_fast.rpt
@@ -125,6 +125,19 @@ $(BACKEND)/6_final_flush.log: $(BACKEND)/6_final.v $(BACKEND)/4_cts_chains.tsv t
 		--threads $(SCAN_THREADS) --build $(BACKEND)/final_flush 2>&1 | tee $@.part
 	@mv $@.part $@
 final-flush: $(BACKEND)/6_final_flush.log
+
+# Walk every chain of the final database, through the hold and port
+# buffers on it, against the chains file of the final flush
+final-scan-check: $(BACKEND)/6_final_chains.rpt
+$(BACKEND)/6_final_chains.stamp: $(BACKEND)/6_final.odb $(BACKEND)/4_cts_chains.tsv flow/setup.tcl \
+		flow/scan_check.tcl flow/check_scan.tcl flow/config.mk FORCE
+	$(stamp)
+$(BACKEND)/6_final_chains.rpt: $(BACKEND)/6_final_chains.stamp
+	@rm -f $@
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_check.tcl RUN_LOG_NAME_STEM=6_final_chains \
+		FLOW_STAGE=6_final_chains SCAN_CHECK_INPUT=$(abspath $(BACKEND))/6_final.odb SCAN_CHECK_STAGE=stitched \
+		SCAN_CHECK_CHAINS=$(abspath $(BACKEND))/4_cts_chains.tsv SCAN_CHECK_REPORT=$(abspath $@)
+	@test -f $@
 
 # Hand-off views: GDS, abstract, netlist, the SDC of each mode, and the late
 # and early timing models and parasitics at each corner, one corner a session
