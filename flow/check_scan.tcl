@@ -169,20 +169,17 @@ if { [llength $off_enable] } {
   lappend scan_problems "[llength $off_enable] scan enables not from scan_en, first [lindex $off_enable 0]"
 }
 
-# Find the source of each flop's SI
+# Find the source of each flop's SI. Placement's buffers on a QN net may
+# stand between a flop's QN and its own SI before the stitch.
 set own_output 0
 set other_sources {}
 set successors [dict create]
 foreach flop $scan_flops {
-  set si_net [[$flop findITerm SI] getNet]
-  set qn_net [[$flop findITerm QN] getNet]
-  if { $si_net != "NULL" && $si_net == $qn_net } {
-    incr own_output
-    continue
-  }
-  lassign [scan_trace $si_net] kind object
+  lassign [scan_trace [[$flop findITerm SI] getNet]] kind object
   if { $kind == "port" && [regexp {^scan_in\[\d+\]$} [$object getName]] } {
     dict lappend successors [$object getName] $flop
+  } elseif { $kind == "pin" && [[$object getMTerm] getName] == "QN" && [$object getInst] == $flop } {
+    incr own_output
   } elseif { $kind == "pin" && [[$object getMTerm] getName] == "QN" && [string match SDFH* [[[$object getInst] getMaster] getName]] } {
     dict lappend successors [$object getInst] $flop
   } else {

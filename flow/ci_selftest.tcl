@@ -151,15 +151,20 @@ $port rename scan_spare
 expect_failure "scan_out\[7\] missing" check_scan
 $port rename "scan_out\[7\]"
 
-# Recreate an instance on another master, with its nets and place
-proc replace_master { inst master } {
-  set name [$inst getName]
+# Recreate an instance on another master, in its place, with the nets given
+# for each pin that the new master has
+proc pin_nets { inst } {
   set nets {}
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] != "NULL" } {
       dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  return $nets
+}
+
+proc replace_master { inst master nets } {
+  set name [$inst getName]
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
@@ -188,19 +193,21 @@ foreach inst [$block getInsts] {
 set flop [lindex $scan_flops 0]
 set scan_master [$flop getMaster]
 regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [$scan_master getName] -> drive vt
-set flop [replace_master $flop [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt]]
+set flop_nets [pin_nets $flop]
+set flop [replace_master $flop [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $flop_nets]
 expect_failure "[plain_name $flop] back on DFFHQNx${drive}_ASAP7_75t_$vt" check_scan
-set flop [replace_master $flop $scan_master]
+set flop [replace_master $flop $scan_master $flop_nets]
 lset scan_flops 0 $flop
 
 # Scan: one flop stitched to another before the stitch
 set previous [lindex $scan_flops 1]
 set scan_pin [$flop findITerm SI]
+set scan_net [$scan_pin getNet]
 $scan_pin disconnect
 $scan_pin connect [[$previous findITerm QN] getNet]
 expect_failure "one SI on another flop's QN at the placed stage" check_scan
 $scan_pin disconnect
-$scan_pin connect [[$flop findITerm QN] getNet]
+$scan_pin connect $scan_net
 
 # Scan: one scan enable taken off scan_en
 set enable [$flop findITerm SE]
