@@ -68,7 +68,7 @@ It runs the reference model's tests, `signoff run signoff/neuron_engine.toml --o
 | `make views-driver` | The same comparison at SS with a BUFx4 driving every input, `clk` included: the models' error at the top, which the integration notes' port margin covers |
 | `make slice-check-def`, `make slice-check-def-selftest` | The bit-slice check on a delivered DEF and its sites file, and the same check failing on a copy with one flop moved 3 um |
 | `make views` | Hand-off views in build/flow/views: GDS, LEF, netlist, DEF with the bit-slice sites file, the SDC of each mode, and the late and early Liberty models and SPEF at the slow, fast and typical corners, one corner a session |
-| `make own-checks` | The project's own checks: floorplan, scan flush of the final netlist, four-state reset, routed clock tree at three corners, SLVT share and bit-slice sites |
+| `make own-checks` | The project's own checks: floorplan, scan chains of the stitched and final databases, scan flush of the final netlist, four-state reset, routed clock tree at three corners, SLVT share and bit-slice sites |
 | `make signoff` | Everything to GDS, the views, the whole sign-off run with `--record`, then the own checks; an own check that fails must stand in signoff/pending |
 | `make picture` | PNG of the placed and of the routed block |
 | `tb/run.sh` | The testbench's runs in Verilator, with the project's own simulation models |

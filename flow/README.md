@@ -112,9 +112,28 @@ No path from `scan_en` is timed in the flow (`setup.tcl`), since both sign-off m
 | `check_macros.tcl` | a macro lies outside the core, overlaps another, is not fixed, is turned by 90 degrees, is off the site or row grid, or has an M4 pin off its track | one case for each |
 | `check_power.tcl` | a supply pin is not on VDD or VSS, or `check_power_grid` finds an unconnected part | a cell's VDD pin taken off the net |
 | `slice_check.tcl` | a scripted flop is missing or more than 2 um from its site | a flop moved 3 um east |
-| `check_floorplan.tcl` | the outline is not 2:1 east-west or not the frozen one, the starting utilization is not 54% and not listed as pending, a macro is off the south edge or lacks its blockage, a pin is off its edge or layer, the clock is not the southmost west pin, scan pins are not south of the router's, signals may use layers other than M2 to M7, the supply pins are not on M9, or the stitched chains do not run from each scan_in to its scan_out over every flop | utilization set to 60%, the utilization miss not listed, the outline 0.432 um wider, signals allowed on M8, a router pin on the north edge, a macro off the south edge |
+| `check_floorplan.tcl` | the outline is not 2:1 east-west or not the frozen one, the starting utilization is not 54% and not listed as pending, a macro is off the south edge or lacks its blockage, a pin is off its edge or layer, the clock is not the southmost west pin, scan pins are not south of the router's, signals may use layers other than M2 to M7, or the supply pins are not on M9 | utilization set to 60%, the utilization miss not listed, the outline 0.432 um wider, signals allowed on M8, a router pin on the north edge, a macro off the south edge |
+| `check_scan.tcl` at the placed stage | `SCAN_CHAINS` in `config.mk` is not 8, the ports are not `scan_in[0..7]`, `scan_out[0..7]` and `scan_en`, a flop other than an SDFH is left, a flop's SE does not come from `scan_en` straight or through buffers, or a flop's SI is not on its own QN, straight or through the buffers that placement put on the QN net | `SCAN_CHAINS` set to 7, `scan_out[7]` renamed, one flop back on its DFFHQN, one SI on another flop's QN, one SE taken off `scan_en`, the placed database checked as stitched |
 
 `make flow-ci` runs every check on `3_2_global.odb`, then `ci_selftest.tcl`, which breaks the database in memory, one case at a time, and passes only if each check fails as it must.
+`check_scan.tcl` is told in `SCAN_CHECK_STAGE` which stage it must find (`placed` here), and never guesses it from the connections.
+
+`check_scan.tcl` at the stitched stage checks the same settings, ports, masters and enables, the clock gates' enables too, and then walks the chains.
+It traces each flop's SI back through single-input, non-inverting cells (the BUF and HB cells that port buffering and hold repair put on chain nets) to a `scan_in` port or a scan flop's QN, and fails on any other cell it meets.
+It fails unless chain k runs from `scan_in[k]` to the flop that drives `scan_out[k]`, each QN and each `scan_in` feeds one SI, and every scan flop lies on exactly one chain.
+It notes each chain's length, and fails when the walk's order differs from the chains file that the flush shifts through.
+
+| Target | Database | Chains file | Leaves |
+| --- | --- | --- | --- |
+| `make scan-check` | `3_scan.odb` | `chains.tsv` of `scan_stitch.tcl` | `3_scan_chains.rpt`, each chain's length, first and last flop |
+| `make final-scan-check` | `6_final.odb` | `4_cts_chains.tsv`, which `scan_reorder.tcl` writes after the clock tree whether `SCAN_REORDER` is on or off | `6_final_chains.rpt` |
+| `make scan-check-selftest` | `3_scan.odb` | `chains.tsv` | `scan_selftest.log` |
+
+The self-test (`scan_selftest.tcl`) edits the stitched database in memory.
+It must pass with a BUFx2 after `scan_in[0]`, an HB1xp67 between a QN and the next SI, a BUFx2 and an HB4xp67 in series there, and an HB1xp67 before `scan_out[3]`.
+It must fail, with the problem each case was built for, on a chain that skips a flop, an INVx1 on a chain, an SI on a logic net, a flop cut out of its chain, two chains ending at each other's `scan_out`, a chain closed on itself, the stitched database checked as placed, `SCAN_CHAINS` set to 7, and a chains file with two flops swapped.
+A case in which the check stops for any other reason fails.
+`make signoff` runs all three under the own check `scan_chains`.
 
 ## Settings
 
