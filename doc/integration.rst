@@ -5,8 +5,8 @@ These notes are for placing the neuron engine 128 times in the core mesh.
 The engine is one flat hard block in ASAP7, 203.472 x 103.680 um, with one clock, one supply pair and no analog content.
 Ports, packets and the outcome of every request are in the interface document (Neuron engine interface); the floorplan and clocking are in the plan (Neuron engine plan, sections Floorplan and Clocking, scan and power).
 
-The figures below come from the closing run of release 1.1, ``make signoff`` on a clean clone of commit ec0185d (runs/route-time.rst, Closing run of release 1.1), which sign-off passes: setup +31.7 ps at SS and hold +8.1 ps at FF, routing, DRC, LVS, electrical and IR drop clean.
-Release 1.1 is that build (the README); release 1.0 (commit 63a37be) had the same outline, pins, budgets and views.
+The figures below come from the closing run of commit 86b9fb7, ``make signoff`` on a clean clone of it (runs/held-start.rst, Closing run of 86b9fb7), which sign-off passes: setup +50.9 ps at SS and hold +7.0 ps at FF, routing, DRC, LVS, electrical and IR drop clean.
+Build the views from that commit. Releases 1.0 (63a37be) and 1.1 (ec0185d) have the same outline, pins, budgets and kinds of views.
 The floorplan takes the outline fixed at RTL freeze (``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM`` in flow/config.mk), and the floorplan check fails any other, so every build has the outline and pin map given here.
 
 Outline and pins
@@ -34,17 +34,17 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner and drives one tree with a trunk to the middle of the lanes and balanced branches into each lane, the SRAMs' clock pins included.
-Insertion and skew of the routed tree, extracted, from the clock check of release 1.1's closing run (``make final-clock``):
+Insertion and skew of the routed tree, extracted, from the clock check of the closing run of 86b9fb7 (``make final-clock``):
 
 ======== ================ ============ ================================
 Corner   Insertion, worst Skew         Port registers from the mean
 ======== ================ ============ ================================
-SS       320.3 ps         58.4 ps      26.7 ps
-TT       252.8 ps         51.5 ps      26.8 ps
-FF       216.6 ps         48.9 ps      27.8 ps
+SS       326.2 ps         68.3 ps      31.2 ps
+TT       260.1 ps         62.4 ps      30.6 ps
+FF       224.6 ps         60.7 ps      31.2 ps
 ======== ================ ============ ================================
 
-The port budgets count from the mean arrival at the engine's registers (293.6 ps at SS, 226.0 ps at TT, 188.8 ps at FF), so the router and synapse tiles balance their own launch and capture clocks to that mean.
+The port budgets count from the mean arrival at the engine's registers (285.3 ps at SS, 222.6 ps at TT, 188.2 ps at FF), so the router and synapse tiles balance their own launch and capture clocks to that mean.
 The Liberty views carry the port timing that follows from it at each corner.
 
 Port budgets
@@ -69,7 +69,7 @@ Reset and scan
 ``rst_n`` is synchronous and active low, at least two cycles wide, and must reach every copy with the router and synapse partitions that face it (Neuron engine interface, Reset).
 No flop has an asynchronous reset.
 
-Full scan uses eight chains, each from its ``scan_in`` to its ``scan_out`` pin on the west edge, 1,453 to 1,479 flops long in release 1.1's closing run.
+Full scan uses eight chains, each from its ``scan_in`` to its ``scan_out`` pin on the west edge, 1,453 to 1,471 flops long in the closing run of 86b9fb7.
 ``scan_en`` selects the scan inputs and opens every clock gate; hold it low in ``func`` and high in ``shift``, where the clock runs at 100 MHz.
 No path from ``scan_en`` is timed in either mode, so it must settle before the first shift or capture edge after it changes.
 The scan flops are SDFHx1 with only a QN output, so every chain inverts between flops; ``make scan-flush`` flushes each chain of the final netlist with that inversion.
@@ -77,9 +77,9 @@ The scan flops are SDFHx1 with only a QN output, so every chain inverts between 
 Power
 -----
 
-With the workload's activity at the slow corner and each SRAM at 2.5 mW, the block's own grid drops 2.15% on ``VDD`` and 1.89% on ``VSS`` with the rails fed over the M9 pins, on release 1.1's database (runs/ir-drop.rst, On release 1.1's closing run; ``make ir-drop``).
-That leaves 0.85 points (5.4 mV) of the specification's 3% for the chip's grid and bumps above the block.
-Sign-off reads 47.3 mW at the typical corner with the workload, where each SRAM draws its model's power plus 2.5 mW, and a drop of 1.79% on ``VDD`` and 1.58% on ``VSS`` (release 1.1's closing run).
+With the workload's activity at the slow corner and each SRAM at 2.5 mW, the block's own grid drops 2.12% on ``VDD`` and 1.86% on ``VSS`` with the rails fed over the M9 pins, on the database of 86b9fb7's closing run (``make ir-drop``).
+That leaves 0.88 points (5.5 mV) of the specification's 3% for the chip's grid and bumps above the block.
+Sign-off reads 43.0 mW at the typical corner with the workload, where each SRAM draws its model's power plus 2.5 mW, and a drop of 1.77% on ``VDD`` and 1.55% on ``VSS`` (the closing run of 86b9fb7).
 
 Views
 -----
@@ -128,8 +128,9 @@ The clock-to-output tables follow the flat block between 5 and 20 fF on an outpu
 The models hold single values for an ideal edge at ``clk`` and at each input, so a slow edge from your clock tree or drivers is not seen.
 ``make views-driver`` measures that error with a BUFx4 driving ``clk`` and every input at SS, on both sides.
 On the release 1.0 build the models were up to 4.9 ps optimistic for setup at the inputs and 5.8 ps early at every output, within 1.4 ps for hold at the inputs, and 3.5 ps early (pessimistic for hold) at every output.
-On release 1.1's build (its closing run) they were up to 6.2 ps optimistic for setup at the inputs, 5.7 ps early at every output, and up to 2.6 ps optimistic for hold at the inputs.
-Keep 7 ps of setup margin and 3 ps of hold margin at the engine's ports until the models carry the slew; both cover release 1.1's figures.
+On release 1.1's build they were up to 6.2 ps optimistic for setup at the inputs, 5.7 ps early at every output, and up to 2.6 ps optimistic for hold at the inputs.
+On the build of 86b9fb7 (its closing run) they were up to 5.0 ps optimistic for setup at the inputs, 5.7 ps early at every output, and up to 2.8 ps optimistic for hold at the inputs, and ``make views-check`` found both models within 0.0 ps of flat timing at SS, TT and FF.
+Keep 7 ps of setup margin and 3 ps of hold margin at the engine's ports until the models carry the slew; both cover these figures.
 The run record Liberty models against the flat block gives these figures in full.
 
 Bit-slice check after your ECOs
@@ -146,7 +147,7 @@ It reads the platform's LEFs and your DEF and fails with FLW-0072 when any liste
 Open items
 ----------
 
-Release 1.1 is signed off, and these notes give its figures.
-Its lane floorplan differs from release 1.0's inside the block only: the control fields of the stage registers are on scripted sites (the sites file lists 7,632 flops, against 7,110), the register file's multiplexers are padded and the clock trunk has normal width; the outline, pins, budgets and the kinds of views are unchanged.
+Commit 86b9fb7 is signed off, and these notes give its figures.
+Against release 1.1 it gates the registers that load rarely and fires a held ``ts_start`` once no packet is open (Neuron engine plan, RTL freeze); the outline, pins, budgets, the bit-slice sites and the kinds of views are unchanged.
 Open for integration: the SRAMs have a typical view only, and the models carry no input slew, which the 7 ps and 3 ps margins above cover.
 The README's Status lists every open item.

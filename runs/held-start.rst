@@ -66,3 +66,49 @@ Run                            Result
 
 At the placed stage 348 flops reach their own QN through buffers that placement put on the QN net; the check counts them as not stitched.
 The final-stage walk was tried only on the stitched database with 88 buffers and delay cells added in memory; its first run on a real final database is the closing run below.
+
+Closing run of 86b9fb7
+----------------------
+
+``make signoff`` ran on a clean clone of commit 86b9fb7 (the RTL of 309f7bf, the restored scan checks and the lock's new limits), with an empty build folder and the checkout untouched, at 8 threads, from 22:22 to 02:05 UTC (3 h 42 min).
+It gave SIGNOFF PASS with 28 checks passed (``--record``, lock passed), and every own check passed, ``scan_chains`` among them; the floorplan check printed the starting utilization of 51.0% as open, as listed in signoff/pending.
+CI's command on another clean clone of 86b9fb7 passed beside it in 981 s.
+
+The router reached 0 markers after iteration 6 (19,975, 3,977, 3,941, 353, 103, 8, 0; ``detailed_route`` 5,075 s).
+The ECO found hold at -1.8 ps at FF on its extraction, added 10 hold cells, and rerouted 53 nets in one try, with no DRT-1231::
+
+  5_3_eco: hold repair at a margin of 7 ps: 10 cells added
+  5_3_eco: detailed_route took 2589 s
+  5_3_eco: cells: 47444, 10 added; nets rerouted: 53; router markers: 2
+  6_final: setup at slow: worst 51.3 ps, total 0.0 ps, 0 endpoints failing; hold at fast: worst 7.0 ps
+
+The two markers left are M1 and M2 spacing between ``VSS`` and a clock net (``delaynet_25_clk``), the class that the clock rule's spacing gives (runs/hold-power.rst); sign-off's routing and DRC checks pass.
+The chain walk on the final database found 8 chains of 1,453 to 1,471 flops in the order of 4_cts_chains.tsv, through the hold buffers on them.
+
+=================================== ========================= =========================
+Figure (sign-off)                   Release 1.1 (ec0185d)     86b9fb7
+=================================== ========================= =========================
+Setup at SS                         +31.7 ps                  +50.9 ps
+Hold at FF / SS / TT                +8.1 / +24.9 / +17.4 ps   +7.0 / +26.4 / +14.6 ps
+Hold cells (tree, global route,     3,114 + 221 + 0 = 3,335   1,165 + 73 + 10 = 1,248
+ECO)
+Power at TT, workload               47.285 mW                 43.042 mW
+Logic power (without the SRAMs)     16.949 mW                 12.682 mW
+Clock slew at TT                    37.3 ps                   32.2 ps
+Clock insertion SS / TT / FF        320.3 / 252.8 / 216.6 ps  326.2 / 260.1 / 224.6 ps
+Clock skew SS / TT / FF             58.4 / 51.5 / 48.9 ps     68.3 / 62.4 / 60.7 ps
+Port registers from the mean        26.7 / 26.8 / 27.8 ps     31.2 / 30.6 / 31.2 ps
+Synthesized / placed cells          49,148 / 51,806           43,326 / 44,753
+Cell area                           8,949.3 um2               8,398.3 um2
+SLVT share                          9.2%                      11.3% (5,039 of 44,753)
+Densest 10 um window after the tree 90.0, 89.4, 89.3%         90.2, 91.7, 89.8%
+IR drop VDD / VSS (TT)              1.79 / 1.58%              1.77 / 1.55%
+Worst slew at SS                    273.7 ps                  309.2 ps (limit 320)
+Wire length                         481,318 um                474,409 um
+Starting utilization                53.6%                     51.0% (pending)
+=================================== ========================= =========================
+
+Power by group, from the report: clock 4.403 mW, sequential 3.943, combinational 4.336, SRAMs 30.360 (with 2.5 mW each added).
+Mutants: 96.7% of all and 95% in control, with the two survivors given above; coverage 100% of lines and branches.
+After the run, on its build folder: ``make ir-drop`` gave 2.12% on VDD and 1.86% on VSS at the slow corner with the workload, ``make views-check`` found the late and early models within 0.0 ps of flat timing at SS, TT and FF, and ``make views-driver`` (a BUFx4 on every input, SS) found the models up to 5.0 ps optimistic for setup at the inputs, -2.8 to +1.1 ps for hold, and 5.7 ps early at every output, inside the integration notes' 7 ps and 3 ps margins.
+``make hold-report`` was not run on this build.

@@ -30,3 +30,4 @@ attempt3-e376a76,e376a76,post-route ECO (stopped in its second reroute),45.2,0.0
 attempt3-full-35c885d,35c885d (flow of e376a76),sign-off,44.5,0.0,5.9,0,0,45244,18896,"make signoff on a clean clone, empty build folder, 8 threads, 4 h 29 min; SIGNOFF PASS with every own check; hold cells 1128 + 47 + 1 = 1176; logic power 12.884 mW in sign-off (43.248 total); clock slew 39.0 ps at TT; ECO reroute 4780 s left 77 router markers (clock nets to rails, M1 and M2), sign-off routing and DRC pass; core 194.4 x 97.2 um, not release 1.1's outline; hold at FF under the ECO's 6 ps"
 trial-o-outline-1.1,35c885d with the core set to 199.152 x 99.360 um,global route,7.5,0.0,9.1,0,,48150,19788,"release 1.1's outline on the gated netlist: starting utilization 51.3% (the floorplan check wants 54 +- 1); 38 leaves split; hold cells 1180 after the tree and 90 at global route; setup +24.6 ps after the tree; not routed in detail"
 closing-893ecd1,893ecd1,sign-off,41.1,0.0,4.7,0,0,45464,19788,"make signoff on a clean clone, empty build folder, 8 threads, 5 h 10 min; release 1.1's outline, starting utilization 51.3% (pending); SIGNOFF PASS, every own check passed; hold cells 1180 + 90 + 4 = 1274; logic power 13.056 mW; router 21902, 4379, 3668, 217, 0 (detailed_route 5243 s); ECO reroute 7671 s in three tries after DRT-1231, 130 clock markers left, hold +7.1 ps before the reroute and +4.7 ps at FF in sign-off"
+closing-86b9fb7,86b9fb7,sign-off,50.9,0.0,7.0,0,0,44753,19788,"make signoff on a clean clone, empty build folder, 8 threads, 3 h 42 min; RTL of 309f7bf (held ts_start fires once no packet is open); SIGNOFF PASS, every own check passed, scan_chains among them; starting utilization 51.0% (pending); hold cells 1165 + 73 + 10 = 1248; logic power 12.682 mW (43.042 total); router 19975, 3977, 3941, 353, 103, 8, 0 (detailed_route 5075 s); ECO reroute 2589 s in one try, 2 clock-to-VSS markers left, sign-off routing and DRC pass"
